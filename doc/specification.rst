@@ -1,0 +1,363 @@
+Silverweed-SIC specification
+============================
+
+Silverweed-SIC cancels the echo of the modem's own transmit carrier from the receive samples of a
+paired-carrier satellite link. It stores the transmit samples in a 32,768-sample delay line, reads
+them back at the echo delay with a cubic Farrow interpolator, rotates them by the residual Doppler,
+filters them through an adaptive complex FIR to build a replica of the echo, and subtracts the
+replica from the receive samples. One error signal drives the tap update, the delay-lock loop (DLL)
+and the frequency-lock loop (FLL).
+
+The block is one flat level, top module ``sic``, hardened on ASAP7 with RVT and LVT cells only, at
+1.10 GHz. Ports and registers are in the interface specification (Silverweed-SIC interface
+specification). This document fixes the arithmetic, the pipeline, the clocking and the floorplan.
+The Python reference model in ``model/`` follows it bit for bit.
+
+Clocks and time base
+--------------------
+
+The data path runs on ``clk_smp`` (909 ps), whose rate equals the front end's complex sample rate.
+The register file runs on ``clk_cfg`` (8 ns), asynchronous to ``clk_smp``.
+
+Every register of the ``clk_smp`` data path advances in every cycle. Delay is counted in cycles,
+because a cycle is one sample time of both carriers whether or not a sample arrives in it.
+
+- A cycle without ``tx_tvalid`` writes a zero transmit sample, so the delay line never slips.
+- A cycle without ``rx_tvalid`` produces no output beat and no update of the taps or loops, but the
+  read side, the NCO and the FIR advance as usual.
+
+Sample indices
+~~~~~~~~~~~~~~
+
+A *restart* is armed by the end of a ``clk_smp`` reset and by every ``COARSE`` write, and fires on
+the next cycle in which a receive beat is accepted. That cycle is the origin, ``n = 0``. Every later
+cycle has the index ``n`` equal to the number of cycles since the origin, valid beat or not.
+
+- ``rx[n]`` and ``v[n]`` are the receive sample and ``rx_tvalid`` accepted in cycle ``n``.
+- ``x[j]`` is the transmit sample accepted in cycle ``j`` of the same count (``j`` may be negative).
+  It is 0 where ``tx_tvalid`` was low, and for every cycle before the last end of a ``clk_smp``
+  reset.
+- Beats accepted in one cycle on both streams have the same index.
+
+Data path
+---------
+
+The arithmetic below is integer. ``>>>`` is an arithmetic right shift (floor division by a power of
+two). ``sat_b(v)`` clamps ``v`` to the ``b``-bit two's complement range. Complex values are
+handled as separate I and Q components. Transmit samples are 8-bit, receive and output samples
+12-bit, all two's complement.
+
+Read position
+~~~~~~~~~~~~~
+
+The delay ``D`` is an unsigned 27-bit number in units of 1/4096 sample (15 integer bits and a
+12-bit fraction). For index ``n`` the interpolator reads the transmit signal at
+
+``p[n] = n + c - D[n] / 4096``, with ``k = floor(p)`` and ``mu = 4096 * (p - k)``,
+
+where ``c`` is the centre tap (next section) and ``mu`` is unsigned 12-bit. The window is
+``x[k-1], x[k], x[k+1], x[k+2]``. A larger delay lowers ``mu``. With the echo on the centre tap,
+``D`` equals the echo delay between the transmit and receive ports in samples. ``DELAY_EST`` reads
+``D`` from the same register that the read side uses.
+
+``D`` is held within ``D_MIN = 64`` and ``D_MAX = 32,704`` samples (``262,144`` to
+``133,955,584`` in register units). Within that range a read never reaches a word that is not yet
+written or already overwritten, with packing, prefetch and pipeline included (section Delay line).
+A ``COARSE`` value or a loop step that would leave the range is clamped to the nearest end, and the
+sticky flag ``STATUS.CLAMP`` is set.
+
+Farrow interpolator
+~~~~~~~~~~~~~~~~~~~
+
+Cubic Lagrange interpolation in Farrow form, applied to I and Q alike, with the output scaled by 6
+so that no division is needed. The gain of 6 is absorbed by the taps.
+
+===========  ======================================================
+term         value
+===========  ======================================================
+``d3``       ``-x[k-1] + 3*x[k] - 3*x[k+1] + x[k+2]``
+``d2``       ``3*x[k-1] - 6*x[k] + 3*x[k+1]``
+``d1``       ``-2*x[k-1] - 3*x[k] + 6*x[k+1] - x[k+2]``
+``d0``       ``6*x[k]``
+``h3``       ``(d3 * mu) >>> 12``
+``h2``       ``((h3 + d2) * mu) >>> 12``
+``h1``       ``((h2 + d1) * mu) >>> 12``
+``y[n]``     ``sat_12(h1 + d0)``
+===========  ======================================================
+
+NCO and rotator
+~~~~~~~~~~~~~~~
+
+The phase ``theta`` is unsigned 24-bit. It is 0 at the origin and
+``theta[n+1] = (theta[n] + f[n]) mod 2^24``, where ``f[n]`` is the frequency word (section FLL).
+The table index is ``i = theta[23:14]``, and
+
+- ``C(i) = floor(2047 * cos(2*pi*(i + 0.5) / 1024) + 0.5)``
+- ``S(i) = floor(2047 * sin(2*pi*(i + 0.5) / 1024) + 0.5)``
+
+computed in IEEE double precision. The half-step offset makes the table symmetric in every
+quadrant, so the RTL stores one quarter. The rotator gives
+
+- ``z_I[n] = sat_12((y_I*C - y_Q*S + 1024) >>> 11)``
+- ``z_Q[n] = sat_12((y_I*S + y_Q*C + 1024) >>> 11)``
+
+FIR and replica
+~~~~~~~~~~~~~~~
+
+There are ``N = N_TAPS`` taps (default 16, legal 8 to 20). The centre tap is ``c = floor(N/2)``.
+Each coefficient ``w_k`` is complex with 24-bit components. Its multiplier operand is the top 16
+bits, ``a_k = w_k >>> 8``, and ``a_k = 4096`` is a gain of 1.
+
+- ``P_k = a_k * z[n-k]`` (complex product), with ``z[m] = 0`` for ``m < 0``.
+- ``r[n] = sat_12((sum_k P_k + 2048) >>> 12)`` per component.
+
+``w_k`` here is the value that includes the updates from every error ``e[m]`` with
+``m <= n - L_A`` (section Adaptation delay).
+
+Error, output and quantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``e[n] = sat_12(rx[n] - r[n])`` per component.
+- The output beat for a valid ``n`` is ``e[n]`` when ``CTRL.CANCEL_EN`` is 1, else ``rx[n]``.
+- Each component ``v`` of ``e[n]`` is quantized to a sign ``s`` (-1, 0 or +1) and an exponent
+  ``E = floor(log2 |v|)`` (0 to 11, ``|-2048|`` counts as 2048). ``v = 0`` gives ``s = 0``.
+- The tap update uses ``F = E + min(STEP, 11)``. The loops use ``E``.
+
+An error *updates* when ``v[n]`` is 1 and ``n >= H``, with ``H = N + d`` (23 for 16 taps), so that
+no update uses history from before the origin. The tap update also needs ``CTRL.ADAPT_EN``, the
+DLL ``CTRL.DLL_EN`` and the FLL ``CTRL.FLL_EN``.
+
+Tap update
+~~~~~~~~~~
+
+With ``T(s, F, v) = (s * v * 2^F) >>> 12`` and ``z = z[n-k]``, an updating error adds to tap ``k``
+
+- ``t_I = T(s_I, F_I, z_I) + T(s_Q, F_Q, z_Q)``
+- ``t_Q = T(s_Q, F_Q, z_I) + T(-s_I, F_I, z_Q)``
+
+and ``w_k <- sat_24(w_k + t)`` per component. This is ``Q(e) * conj(z)`` scaled by the step.
+A tap clear (``CTRL.TAP_CLEAR``) sets every ``w_k`` to 0 in the cycle in which it is taken.
+
+Delay-lock loop
+~~~~~~~~~~~~~~~
+
+The loop has two terms, each with its own gain. Both move ``D``.
+
+The error term follows a drifting delay. For an updating error (``CTRL.DLL_EN``):
+
+- ``g = z[n-c+1] - z[n-c-1]``, the central difference, which is the rotated derivative of the
+  interpolator output with respect to ``mu``.
+- ``u = (a_c * g) >>> 12`` per component of the complex product, with ``a_c`` as used for ``r[n]``.
+- ``xi = s_I * u_I * 2^E_I + s_Q * u_Q * 2^E_Q``, which is ``Re{Q(e) * conj(w_c * g)}``.
+- ``delta_e = -clamp((xi * 2^DLL_GAIN.ERR) >>> 24, -255, 255)``.
+
+The tap term centres the echo after acquisition or a tap clear, when the error term is zero because
+the error is uncorrelated with every sample in the span. It visits one tap a cycle, ``k = n mod N``,
+and reads ``m_k = |a_k,I| + |a_k,Q|`` of the coefficient as used for ``r[n]``. Only the taps of the
+symmetric set ``S = {k : |k - c| <= min(c, N-1-c)}`` count, so that equal magnitudes give no pull
+(tap 0 is left out for even ``N``). At the end of each sweep (``k = N - 1``):
+
+- ``cent = sum over S of (k - c) * m_k`` and ``peak = max over S of m_k``.
+- If ``CTRL.DLL_EN`` is 1, ``n >= H`` and ``peak >= DLL_GAIN.TAP_MIN``:
+  ``delta_t = clamp((cent * 2^DLL_GAIN.TAP) >>> 20, -255, 255)``, else 0.
+
+The peak test freezes the tap term while the taps hold no echo, so that noise alone never walks the
+delay away. ``D <- clamp(D + delta_e + delta_t, D_MIN, D_MAX)``, so one update moves ``D`` by less
+than 1/8 sample. The new ``D`` applies to every index ``m >= n + L_D``.
+
+Frequency-lock loop
+~~~~~~~~~~~~~~~~~~~
+
+For an updating error (``CTRL.FLL_EN``), with ``r = r[n]``:
+
+- ``phi = s_Q * r_I * 2^E_Q - s_I * r_Q * 2^E_I``, which is ``Im{Q(e) * conj(r)}``.
+- ``I <- sat_24(I + ((phi * 2^FLL_GAIN.INT) >>> 30))``
+- ``P = sat_24((phi * 2^FLL_GAIN.PROP) >>> 22)``, and ``P = 0`` for an index that does not update.
+
+The frequency word for index ``m`` is ``f[m] = (FREQ_INIT + I + P) mod 2^24``, with ``I`` and ``P``
+as they stood after index ``m - L_F``. ``FREQ_EST`` reads ``(FREQ_INIT + I) mod 2^24``. One step of
+``f`` is 1.1 GHz / 2^24, about 65.6 Hz.
+
+Adaptation delay
+~~~~~~~~~~~~~~~~
+
+From a sample leaving the Farrow interpolator to the tap update that uses its error is 12 cycles,
+within the requirement's bound of 12.
+
+==============================================  =======
+step                                            cycles
+==============================================  =======
+rotator (multiply, add, round)                  3
+tap products (two-stage multipliers)            2
+adder tree and round                            3
+subtract and saturate                           1
+quantize (with ``STEP``), first fan-out register  1
+update terms registered at the taps             1
+coefficient accumulate                          1
+total                                           12
+==============================================  =======
+
+The update pairs ``Q(e[n])`` with ``z[n-k]``. At the cycle in which ``Q(e[n])`` stands in the
+fan-out register, the z delay line has moved on by the registers from the multiplier input to that
+register: 2 (products) + 3 (tree) + 1 (subtract) + 1 (quantize) = 7. So tap ``k`` takes its update
+operand from position ``k + d`` of the z delay line, with ``d = 7``, and the line is ``N + d + 1``
+positions long. A multiplier reads its coefficient register directly, and the accumulate writes it
+two cycles after the fan-out register, so ``L_A = d + 2 = 9``.
+
+The loop latencies are fixed numbers that the RTL pads to:
+
+=========  =====  ===========================================================
+latency    value  meaning
+=========  =====  ===========================================================
+``L_A``    9      an error ``e[n]`` is in the coefficients used for ``r[n+9]``
+``L_D``    24     a DLL step from index ``n`` moves the read position of ``n+24``
+``L_F``    20     an FLL step from index ``n`` changes ``f[n+20]``
+=========  =====  ===========================================================
+
+Restart
+~~~~~~~
+
+At the origin of a restart:
+
+- ``D`` is loaded with ``COARSE * 4096``, clamped to ``D_MIN`` and ``D_MAX``.
+- ``theta``, the FLL integrator ``I`` and the tap-term sweep start from 0.
+- ``z[m]`` for ``m < 0`` counts as 0 in the replica, and no error before ``n = H`` updates.
+
+The taps keep their values, so software clears them together with a ``COARSE`` write when the echo
+is to be acquired afresh. A ``clk_smp`` reset clears them.
+
+Measurements
+~~~~~~~~~~~~
+
+For every valid index, ``ERR_POWER <- ERR_POWER - (ERR_POWER >> 8) + e_I^2 + e_Q^2`` in 32 unsigned
+bits, and ``RX_POWER`` alike with ``rx``. The steady value is 256 times the mean power. Both are
+cleared by a ``clk_smp`` reset.
+
+Output stream
+~~~~~~~~~~~~~
+
+Output beats enter an 8-entry FIFO, whose head drives ``out_tdata`` and ``out_tvalid`` and is held
+until ``out_tready``, as AXI4-Stream requires. A beat that finds the FIFO full is dropped, counted in
+``OUT_DROPS`` and flagged in ``STATUS.DROP``. Because beats arrive at up to one a cycle and leave at
+up to one a cycle, the FIFO drains only in receive gaps. The block therefore tolerates eight
+``out_tready`` low cycles in total between receive gaps, and the integration must otherwise keep
+``out_tready`` high.
+
+Delay line
+----------
+
+Thirty-two single-port ``fakeram_256x64`` macros, behind the ``sram_256x64`` wrapper, hold 8,192
+words of four samples, 32,768 samples in all.
+
+- The write packer collects four transmit samples into a 64-bit word (sample ``j`` in bits
+  ``16*(j mod 4) +: 16``, as ``{Q, I}``) and writes it to word address ``w = j / 4`` (13 bits). The
+  bank is ``w[4:0]`` and the row ``w[12:5]``, so one macro is enabled per access.
+- The read side fetches whole words ahead of the window into a small prefetch buffer and presents
+  ``x[k-1..k+2]``. It needs one word every four cycles, and at most two in four cycles after
+  ``mu`` wraps upwards.
+- A write and a read can meet on one bank in one cycle. The write takes the bank and the read
+  goes in the next cycle. The prefetch depth covers this loss, so the window never waits.
+- Words not written since the end of the last ``clk_smp`` reset read as zero. A fill counter of
+  written samples marks them, so neither the replica nor the taps ever see unknown data.
+- The macro's model is the project's own (plain overwrite, old word on a read during a write,
+  unknown output in the cycle after a cycle without ``ce_in``), because the kit's model ORs each
+  write into the old word. The wrapper captures ``rd_out`` only in the cycle after a read.
+
+Register file and control transfer
+----------------------------------
+
+The registers live in ``clk_cfg`` and every access is answered there, so the port never waits on
+``clk_smp``. A write is acknowledged once it is held in ``clk_cfg``.
+
+Control bundle
+~~~~~~~~~~~~~~
+
+The control fields cross to ``clk_smp`` as one bundle by a four-phase level handshake (request,
+two-flop synchronizer, held data, acknowledge). A bundle is sent after every write and whenever
+``clk_smp`` asks for one. The actions (reload, tap clear, flag clear) are pending flags in
+``clk_cfg``. A flag is set by its write, or by a resend after a ``clk_smp`` reset for the reload,
+travels with the next bundle, and is cleared when that bundle is taken. ``clk_smp`` acts only on the
+flags, never on a changed value, so a repeated ``COARSE`` write restarts acquisition and a later
+write of another register does not. A write that arrives while a bundle is in flight is held in the
+registers and goes with the next bundle.
+
+``clk_smp`` reset alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_smp`` reset clears pointers, taps, loops, valid flags, the output FIFO, counters and sticky
+flags. ``rx_tready`` and ``tx_tready`` are low and ``out_tvalid`` is low until it ends. Register
+accesses complete during it. The reset also sets a request level in ``clk_smp`` that stays set until
+a bundle is taken. It reaches ``clk_cfg`` through a synchronizer and starts the resend, so a reset
+shorter than a ``clk_cfg`` cycle is never missed. The same level, synchronized, is
+``STATUS.SMP_RESET``. Until the bundle arrives, ``clk_smp`` works with the reset values of the
+registers, which pass ``rx`` through.
+
+``clk_cfg`` reset alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_cfg`` reset returns the registers to their reset values and sends them to ``clk_smp`` with
+the reload flag, so the block passes ``rx`` through until it is configured again. ``cfg_ack`` stays
+low during it, and a request is taken only after it ends.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+Status crosses the other way into a ``clk_cfg`` shadow by a second four-phase handshake, repeated
+continuously. ``clk_smp`` captures the snapshot eight cycles after the request arrives, which
+covers the tap-select path. A read returns the last complete snapshot. ``STATUS.BUSY`` is 1 from a
+write until the bundle has been taken and a snapshot whose request was sent after that has reached
+the shadow, so a read after ``BUSY`` falls shows the new setting (for example ``TAP_VALUE`` for a new
+``TAP_SEL``, or ``DELAY_EST`` after a ``COARSE`` write).
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized in its own domain by
+``sic_reset_sync`` and acts synchronously after that, because the ASAP7 scan flops have no
+asynchronous reset. The synchronized reset is distributed through one register stage per unit.
+Datapath registers have no reset and are overwritten before they reach an output or a tap. The
+synchronized reset is ORed into every clock-gate enable, so a closed gate cannot keep a register out
+of reset.
+
+Clock gating and scan
+---------------------
+
+Every register group with an enable is clock-gated through ``sic_clock_gate``, an ICG whose test
+enable is ``test_mode``. Synthesis gates further enables with the same cell. Full scan has 16
+chains stitched by location: chains 0 to 14 on ``clk_smp`` and chain 15 on ``clk_cfg``. No chain
+ends on a synchronizer's first stage. In the ``shift`` mode both clocks run at 10 ns, and
+``scan_en`` and ``test_mode`` are 1.
+
+Hierarchy
+---------
+
+The block is one flat level, so there is no hierarchy to time flat. ``clk_cfg`` serves the
+register file, about 500 flops, in the south-east next to its pins.
+
+=====================  =============================================================
+module                 job
+=====================  =============================================================
+``sic``                top, input registers, receive alignment, restart control
+``sic_delay_line``     write packer, 32 banks, read side, prefetch, window, fill counter
+``sic_farrow``         cubic interpolator
+``sic_nco``            phase accumulator, sine and cosine table
+``sic_rotator``        complex rotation
+``sic_fir``            z delay line, ``N_TAPS`` taps, adder tree, replica
+``sic_fir_tap``        coefficient, product, update term, accumulate
+``sic_error``          subtract, output FIFO, quantizer, fan-out, measurements
+``sic_dll``            delay register, both terms, clamp
+``sic_fll``            discriminator, loop filter, frequency word
+``sic_regs``           register port and registers in ``clk_cfg``
+``sic_cfg_sync``       control bundle and status snapshot handshakes
+``sic_pass``           pass-through bus, two flop stages
+``sram_256x64``        macro wrapper
+``sic_clock_gate``     ICG wrapper
+``sic_sync``           two-flop synchronizer
+``sic_reset_sync``     reset synchronizer
+=====================  =============================================================
+
+Pass-through bus
+----------------
+
+The demodulator's 192-bit soft-decision bus crosses the block on ``clk_smp`` through exactly two
+flop stages, ``pass_out`` being ``pass_in`` two cycles late. It has no reset and no enable.
