@@ -1,0 +1,482 @@
+import os
+
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "4")
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import scenario
+import sic_model
+from sic_model import Registers, run, to_signed
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+N_TAPS = 16
+CENTRE = N_TAPS // 2
+MAX_LATENCY = 64
+FINAL_TAPS = (CENTRE, CENTRE - 1, CENTRE + 1, 0, N_TAPS - 1)
+
+
+# HEX FILES
+def write_hex(path, width_bits, entries):
+    digits = (width_bits + 3) // 4
+    with open(path, "w") as handle:
+        handle.write(f"{len(entries):0{digits}x}\n")
+        for value in entries:
+            handle.write(f"{value & ((1 << width_bits) - 1):0{digits}x}\n")
+
+
+def stimulus_lines(stimulus, seed):
+    junk = np.random.default_rng(seed)
+    lines = []
+    for line in range(len(stimulus)):
+        rx_valid = int(stimulus.rx_valid[line])
+        tx_valid = int(stimulus.tx_valid[line])
+        if rx_valid:
+            rx_data = (int(stimulus.rx_q[line]) & 0xFFF) << 12 | (int(stimulus.rx_i[line]) & 0xFFF)
+        else:
+            rx_data = int(junk.integers(0, 1 << 24))
+        if tx_valid:
+            tx_data = (int(stimulus.tx_q[line]) & 0xFF) << 8 | (int(stimulus.tx_i[line]) & 0xFF)
+        else:
+            tx_data = int(junk.integers(0, 1 << 16))
+        ready = int(stimulus.out_ready[line])
+        lines.append(ready << 42 | rx_valid << 41 | rx_data << 17 | tx_valid << 16 | tx_data)
+    return lines
+
+
+def tap_word(tap):
+    a_i, a_q = tap
+    return (a_q & 0xFFFF) << 16 | (a_i & 0xFFFF)
+
+
+# FIGURES
+def depth_db(numerator, denominator):
+    return 10 * np.log10(max(numerator, 1e-12) / max(denominator, 1e-12))
+
+
+def suppression(result, echo, origin, start, stop):
+    """Echo power over the power of echo minus replica, on valid indices in [start, stop)."""
+    r = result.trace["r"]
+    replica = r[:, 0] + 1j * r[:, 1]
+    beats = np.asarray(result.beat_index)
+    index = beats[(beats >= start) & (beats < stop)]
+    target = echo[origin + index]
+    return depth_db(np.mean(np.abs(target) ** 2), np.mean(np.abs(target - replica[index]) ** 2))
+
+
+def convergence_index(result, echo, origin, stop, target_db, window=512):
+    for start in range(0, stop - window, window // 4):
+        if suppression(result, echo, origin, start, start + window) >= target_db:
+            return start + window
+    return None
+
+
+def tap_magnitudes(taps):
+    return [abs(a_i) + abs(a_q) for a_i, a_q in taps]
+
+
+class Case:
+    def __init__(self, name, registers, stimulus, echo=None, extra_writes=(), final_taps=FINAL_TAPS,
+                 keep_powers=True, note=""):
+        self.name = name
+        self.registers = registers
+        self.stimulus = stimulus
+        self.echo = echo
+        self.extra_writes = list(extra_writes)
+        self.final_taps = final_taps
+        self.keep_powers = keep_powers
+        self.note = note
+        self.checks = []
+        self.figures = {}
+        self.result = run(registers, stimulus, N_TAPS, trace=True)
+        self.origin = stimulus.origin
+        self.stream = self.result.length_stream
+        self.drops = self.latency_invariant_drops()
+        self.delay_stable = self.check_delay_stable()
+
+    def latency_invariant_drops(self):
+        beat_lines = [self.origin + n for n in self.result.beat_index]
+        counts = {len(sic_model.fifo_drops(beat_lines, self.stimulus.out_ready, latency))
+                  for latency in range(MAX_LATENCY + 1)}
+        self.expect(len(counts) == 1, f"drop count independent of the output latency {sorted(counts)}")
+        return counts.pop()
+
+    def check_delay_stable(self):
+        after = self.result.delay_after
+        tail = after[self.stream + 500:]
+        return len(set(tail)) == 1
+
+    def expect(self, condition, text):
+        self.checks.append((bool(condition), text))
+
+    def delay_samples(self):
+        return self.result.registers["DELAY_EST"] / 4096
+
+    def delay_at(self, n):
+        return self.result.delay_after[n] / 4096
+
+    def freq_est(self):
+        return to_signed(self.result.registers["FREQ_EST"], 24)
+
+    def final_entries(self):
+        regs = self.result.registers
+        status = regs["CLAMP"] << 2 | (1 if self.drops else 0) << 3 | N_TAPS << 8
+        entries = [(0x20, status)]
+        if self.delay_stable:
+            entries.append((0x24, regs["DELAY_EST"]))
+        entries.append((0x28, regs["FREQ_EST"]))
+        if self.keep_powers:
+            entries.append((0x2C, regs["ERR_POWER"]))
+            entries.append((0x30, regs["RX_POWER"]))
+        entries.append((0x34, self.drops))
+        for tap in self.final_taps:
+            entries.append((0x18, tap))
+            entries.append((0x38, tap_word(self.result.taps[tap]) if tap < N_TAPS else 0))
+        return entries
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        writes = self.extra_writes + self.registers.writes()
+        write_hex(folder / "writes.hex", 40, [address << 32 | (data & 0xFFFFFFFF) for address, data in writes])
+        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, len(self.name)))
+        write_hex(folder / "expect.hex", 24, [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in self.result.beats])
+        write_hex(folder / "final.hex", 40, [address << 32 | (data & 0xFFFFFFFF)
+                                             for address, data in self.final_entries()])
+
+    def register_depth(self):
+        regs = self.result.registers
+        return depth_db(regs["RX_POWER"], regs["ERR_POWER"])
+
+
+def scene(seed, lines, origin, delay, gain=8 * np.exp(0.7j), **options):
+    rng = np.random.default_rng(seed)
+    return scenario.echo_scene(rng, lines, origin, delay, gain, **options)
+
+
+def tracking_registers(**fields):
+    base = dict(cancel_en=1, adapt_en=1, step=9, dll_err=0, dll_tap=12, tap_min=2000)
+    base.update(fields)
+    return Registers(**base)
+
+
+# CASES
+def case_single_echo():
+    origin, stream, delay = 800, 4000, 777
+    stimulus, echo, _ = scene(11, origin + stream, origin, delay, white=True, wanted_db=-25)
+    case = Case("single_echo", Registers(cancel_en=1, adapt_en=1, step=9, coarse=delay), stimulus, echo)
+    magnitudes = tap_magnitudes(case.result.taps)
+    peak = int(np.argmax(magnitudes))
+    others = max(m for k, m in enumerate(magnitudes) if k != CENTRE)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    case.figures.update(peak_tap=peak, peak_over_next_db=depth_db(magnitudes[CENTRE] ** 2, others ** 2),
+                        suppression_db=depth, register_depth_db=case.register_depth(),
+                        converged_at=convergence_index(case.result, echo, origin, stream, depth - 3))
+    case.expect(peak == CENTRE, f"peak on tap {CENTRE} (got {peak})")
+    case.expect(magnitudes[CENTRE] >= 8 * others, "centre tap 18 dB above every other tap")
+    case.expect(depth >= 25, f"echo suppression {depth:.1f} dB >= 25 dB")
+    case.expect(case.result.registers["DELAY_EST"] == delay * 4096, "DELAY_EST equals COARSE with the DLL off")
+    return case
+
+
+def case_converge():
+    origin, stream, coarse, delay, doppler = 1530, 12000, 1500, 1500.63, 300
+    stimulus, echo, _ = scene(12, origin + stream, origin, delay, doppler_word=doppler)
+    registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=12, fll_int=15, coarse=coarse)
+    case = Case("converge", registers, stimulus, echo)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    error = case.delay_at(case.stream - 1) - delay
+    case.figures.update(suppression_db=depth, register_depth_db=case.register_depth(),
+                        delay_error=error, freq_est=case.freq_est(), freq_truth=doppler,
+                        converged_at=convergence_index(case.result, echo, origin, stream, 15))
+    case.expect(depth >= 15, f"echo suppression {depth:.1f} dB >= 15 dB")
+    case.expect(abs(error) < 1.0, f"D within 1 sample of {delay} (error {error:+.3f})")
+    case.expect(abs(case.freq_est() - doppler) <= 30, f"FREQ_EST within 30 steps of {doppler} "
+                                                     f"(got {case.freq_est()})")
+    return case
+
+
+def case_workload():
+    origin, stream, delay, doppler = 3030, 36970, 3000.41, 150
+    stimulus, echo, _ = scene(13, origin + stream, origin, delay, doppler_word=doppler, order=16, baud=500e6)
+    registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=12, fll_int=15, coarse=3000)
+    case = Case("workload", registers, stimulus, echo)
+    depth_early = suppression(case.result, echo, origin, 4000, 5000)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    beats = len(case.result.beats)
+    case.figures.update(samples_per_cycle=beats / stream, suppression_5k_db=depth_early,
+                        suppression_db=depth, register_depth_db=case.register_depth(),
+                        freq_est=case.freq_est(), freq_truth=doppler)
+    case.expect(len(stimulus) > 32768, "longer than one pass of the delay line")
+    case.expect(beats == stream and case.drops == 0, "one output beat per cycle, no drops")
+    case.expect(depth_early >= 15, f"echo suppression at 5,000 {depth_early:.1f} dB >= 15 dB")
+    case.expect(depth >= 15, f"echo suppression at the end {depth:.1f} dB >= 15 dB")
+    return case
+
+
+def case_recentre():
+    origin, hold, ramp = 640, 6000, 12000
+    start, rise = 602.4, 2.9
+    delay = np.concatenate([np.full(origin + hold, start), start + rise * np.arange(ramp) / ramp])
+    stimulus, echo, _ = scene(14, origin + hold + ramp, origin, delay)
+    case = Case("recentre", tracking_registers(dll_en=1, coarse=600), stimulus, echo)
+    stream = hold + ramp
+    centred = case.delay_at(hold - 1) - start
+    final_truth = start + rise
+    final_error = case.delay_at(stream - 1) - final_truth
+    crossings = len({int(d) >> 12 for d in case.result.delay_after[hold:stream]}) - 1
+    depth_hold = suppression(case.result, echo, origin, hold - 1000, hold)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    depth_worst = min(suppression(case.result, echo, origin, s, s + 1000) for s in range(hold, stream, 1000))
+    magnitudes = tap_magnitudes(case.result.taps)
+    case.figures.update(delay_error_after_hold=centred, delay_error=final_error, mu_wraps=crossings,
+                        suppression_hold_db=depth_hold, suppression_db=depth, worst_ramp_db=depth_worst,
+                        peak_tap=int(np.argmax(magnitudes)),
+                        converged_at=convergence_index(case.result, echo, origin, hold, 15))
+    case.expect(abs(centred) < 1.0, f"recentred within 1 sample after {hold} cycles ({centred:+.3f})")
+    case.expect(crossings >= 3, f"read position crosses at least 3 sample boundaries ({crossings})")
+    case.expect(abs(final_error) < 1.0, f"D within 1 sample at the end ({final_error:+.3f})")
+    case.expect(depth_worst >= 12, f"suppression holds through the ramp (worst {depth_worst:.1f} dB >= 12 dB)")
+    return case
+
+
+def case_gaps():
+    origin, stream, delay = 330, 7000, 300.25
+    rng = np.random.default_rng(15)
+    lines = origin + stream
+    tx_valid = np.ones(lines, dtype=np.int64)
+    rx_valid = (np.arange(lines) >= origin).astype(np.int64)
+    line = origin + 1500
+    while line < lines - 200:
+        length = int(rng.integers(1, 40))
+        if rng.random() < 0.5:
+            rx_valid[line:line + length] = 0
+        if rng.random() < 0.6:
+            tx_valid[line + int(rng.integers(0, 20)):line + length] = 0
+        line += length + int(rng.integers(5, 120))
+    stimulus, echo, _ = scene(16, lines, origin, delay, tx_valid=tx_valid, rx_valid=rx_valid)
+    registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=10, fll_int=12, coarse=300)
+    case = Case("gaps", registers, stimulus, echo)
+    valid = int(np.sum(rx_valid))
+    depth = suppression(case.result, echo, origin, stream - 1500, stream)
+    case.figures.update(rx_gap_cycles=stream - valid, tx_gap_cycles=int(lines - np.sum(tx_valid)),
+                        suppression_db=depth, register_depth_db=case.register_depth())
+    case.expect(len(case.result.beats) == valid, "one output beat per receive beat")
+    case.expect(stream - valid >= 500 and lines - np.sum(tx_valid) >= 500, "at least 500 gap cycles on each stream")
+    case.expect(depth >= 10, f"echo suppression with gaps {depth:.1f} dB >= 10 dB")
+    return case
+
+
+def case_clamp_top():
+    origin, stream = 32730, 3000
+    delay = 32704.6 + 0.8 * np.arange(origin + stream) / (origin + stream)
+    stimulus, echo, _ = scene(17, origin + stream, origin, delay)
+    registers = tracking_registers(dll_en=1, dll_err=15, dll_tap=15, tap_min=1000, coarse=0x7FFF)
+    case = Case("clamp", registers, stimulus, echo)
+    steps = np.diff(np.array(case.result.delay_after[:case.stream], dtype=np.int64))
+    case.figures.update(largest_step=int(np.max(np.abs(steps))), final_delay=case.delay_samples(),
+                        clamp_index=case.result.clamp_index)
+    case.expect(case.result.registers["CLAMP"] == 1, "STATUS.CLAMP set")
+    case.expect(case.result.registers["DELAY_EST"] == sic_model.D_MAX, "DELAY_EST held at D_MAX")
+    case.expect(max(case.result.delay_after) <= sic_model.D_MAX, "D never above D_MAX")
+    case.expect(np.max(np.abs(steps)) <= 510, "one update moves D by at most 510")
+    return case
+
+
+def case_clamp_bottom():
+    origin, stream, delay = 100, 3000, 63.3
+    stimulus, echo, _ = scene(18, origin + stream, origin, delay)
+    registers = tracking_registers(dll_en=1, dll_err=15, dll_tap=15, tap_min=1000, coarse=10)
+    case = Case("clamp_bottom", registers, stimulus, echo)
+    steps = np.diff(np.array(case.result.delay_after[:case.stream], dtype=np.int64))
+    case.figures.update(largest_step=int(np.max(np.abs(steps))), final_delay=case.delay_samples())
+    case.expect(case.result.registers["CLAMP"] == 1, "STATUS.CLAMP set")
+    case.expect(min(case.result.delay_after) >= sic_model.D_MIN, "D never below D_MIN")
+    case.expect(case.result.registers["DELAY_EST"] == sic_model.D_MIN, "DELAY_EST held at D_MIN")
+    case.expect(np.max(np.abs(steps)) <= 510, "one update moves D by at most 510")
+    return case
+
+
+def case_reset(name, seed):
+    origin, stream, delay = 180, 5000, 150.5
+    stimulus, echo, _ = scene(seed, origin + stream, origin, delay)
+    keep = name != "reset_cfg"
+    case = Case(name, tracking_registers(dll_en=1, coarse=150), stimulus, echo,
+                extra_writes=[(0x20, 0xC)], keep_powers=keep)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    case.figures.update(suppression_db=depth)
+    case.expect(depth >= 15, f"echo suppression {depth:.1f} dB >= 15 dB")
+    return case
+
+
+def case_registers():
+    origin, stream, delay = 300, 2000, 256.3
+    stimulus, echo, _ = scene(21, origin + stream, origin, delay, doppler_word=-100)
+    registers = Registers(cancel_en=1, adapt_en=1, dll_en=1, fll_en=1, step=15, dll_err=15, dll_tap=15,
+                          tap_min=0xFFFF, fll_prop=15, fll_int=15, coarse=256, freq_init=-100)
+    extra = [
+        (0x02, 0xFFFFFFFF),
+        (0x1C, 0x12345678),
+        (0x3C, 0xFFFFFFFF),
+        (0x24, 0xFFFFFFFF),
+        (0x28, 0xFFFFFFFF),
+        (0x38, 0xFFFFFFFF),
+        (0x20, 0xFFFFFFFF),
+    ]
+    case = Case("registers", registers, stimulus, echo, extra_writes=extra,
+                final_taps=(0, CENTRE, N_TAPS - 1, N_TAPS, 31))
+    case.readback = [
+        (0x00, 0x0000000F),
+        (0x04, 0x0000000F),
+        (0x08, 0xFFFF0F0F),
+        (0x0C, 0x00000F0F),
+        (0x10, 0x00000100),
+        (0x14, (-100) & 0xFFFFFF),
+        (0x1C, 0), (0x3C, 0), (0x40, 0), (0xFC, 0), (0x01, 0), (0x02, 0), (0x03, 0), (0x26, 0),
+    ]
+    case.expect(len(case.result.beats) == stream, "one output beat per receive beat")
+    return case
+
+
+def registers_writes(case):
+    """Writes with every unused bit set, so the read-back shows the field masks."""
+    regs = case.registers
+    return [
+        (0x04, 0xFFFFFFFF),
+        (0x08, 0xFFFFFFFF),
+        (0x0C, 0xFFFFFFFF),
+        (0x14, 0xFF000000 | (regs.freq_init & 0xFFFFFF)),
+        (0x10, 0xFFFF0000 | regs.coarse),
+        (0x00, 0xFFFFFFFF),
+    ]
+
+
+def case_stalls():
+    origin, stream, delay = 150, 6000, 120.7
+    rng = np.random.default_rng(22)
+    lines = origin + stream
+    rx_valid = (np.arange(lines) >= origin).astype(np.int64)
+    ready = np.ones(lines, dtype=np.int64)
+
+    # random stalls between receive gaps
+    line = origin + 500
+    while line < origin + 2800:
+        burst = int(rng.integers(30, 150))
+        gap = int(rng.integers(8 + MAX_LATENCY, 8 + MAX_LATENCY + 30))
+        lows = rng.choice(np.arange(line, line + burst + gap), size=int(rng.integers(0, 8)), replace=False)
+        ready[lows] = 0
+        rx_valid[line + burst:line + burst + gap] = 0
+        line += burst + gap
+
+    # nine single stalls at full rate
+    first = origin + 3200
+    for number in range(9):
+        ready[first + 60 * number] = 0
+
+    # receiver waiting for TVALID after a long gap
+    gap_start = origin + 4000
+    rx_valid[gap_start:gap_start + 100] = 0
+    ready[gap_start + 80:gap_start + 100 + 4] = 0
+
+    stimulus, echo, _ = scene(23, lines, origin, delay, rx_valid=rx_valid)
+    stimulus.out_ready = ready
+    case = Case("stalls", tracking_registers(coarse=120), stimulus, echo)
+    case.figures.update(drops=case.drops, low_cycles=int(lines - np.sum(ready)),
+                        rx_gap_cycles=int(stream - np.sum(rx_valid)))
+    case.expect(case.drops == 1, f"exactly the ninth single stall drops a beat ({case.drops})")
+    return case
+
+
+def case_fade():
+    origin, on_first, off, on_last, delay = 430, 5000, 3000, 4000, 400.3
+    lines = origin + on_first + off + on_last
+    echo_on = np.ones(lines)
+    echo_on[origin + on_first:origin + on_first + off] = 0
+    stimulus, echo, _ = scene(24, lines, origin, delay, echo_on=echo_on)
+    case = Case("fade", tracking_registers(dll_en=1, coarse=400), stimulus, echo)
+    stream = case.stream
+    fade_start = case.delay_at(on_first - 1)
+    fade_end = case.delay_at(on_first + off - 1)
+    drift = fade_end - fade_start
+    depth_before = suppression(case.result, echo, origin, on_first - 1000, on_first)
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    recovered = convergence_index(case.result, echo, origin, stream, depth_before - 3)
+    case.figures.update(drift_in_fade=drift, delay_error=case.delay_at(stream - 1) - delay,
+                        suppression_before_db=depth_before, suppression_db=depth)
+    case.expect(abs(drift) < 0.25, f"delay drift over the fade {drift:+.3f} samples, within 0.25")
+    case.expect(depth >= depth_before - 3, f"suppression recovers ({depth:.1f} dB against {depth_before:.1f} dB)")
+    return case
+
+
+def write_readme():
+    text = """Generated test cases
+====================
+
+Every file in this folder is generated by ``python3 model/make_cases.py``, run from the repository
+root, from the reference model in ``model/``. Edit the generator and rerun it rather than editing a
+case. Each folder holds ``writes.hex``, ``stim.hex``, ``expect.hex`` and ``final.hex`` in the format
+of the testbench. The first line of each file is the entry count.
+
+We leave a register out of ``final.hex`` where the specification does not fix its value at the time
+of the read:
+
+- ``DELAY_EST`` is left out when the tap term of the DLL still moves ``D`` after the stream has
+  ended, because the tap term does not wait for receive beats.
+- ``ERR_POWER`` and ``RX_POWER`` are left out of ``reset_cfg``, because a ``clk_cfg`` reset does not
+  clear them and the bench streams the case after earlier traffic.
+
+``expect.hex`` holds every output beat as if none were dropped. In ``stalls`` the ninth single stall
+drops one beat, so the delivered stream is ``expect.hex`` without one beat, and ``OUT_DROPS`` reads 1.
+"""
+    (CASES / "README.rst").write_text(text)
+
+
+def main():
+    builders = {
+        "workload": case_workload,
+        "converge": case_converge,
+        "single_echo": case_single_echo,
+        "recentre": case_recentre,
+        "gaps": case_gaps,
+        "clamp": case_clamp_top,
+        "clamp_bottom": case_clamp_bottom,
+        "reset_smp": lambda: case_reset("reset_smp", 19),
+        "reset_cfg": lambda: case_reset("reset_cfg", 20),
+        "registers": case_registers,
+        "stalls": case_stalls,
+        "fade": case_fade,
+    }
+    names = sys.argv[1:] or list(builders)
+    failures = 0
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        case = builders[name]()
+        if case.name == "registers":
+            case.extra_writes += registers_writes(case)
+            case.write()
+            extra = [(address << 32 | data) for address, data in case.readback]
+            path = CASES / case.name / "final.hex"
+            entries = [int(line, 16) for line in path.read_text().split()[1:]]
+            write_hex(path, 40, extra + entries)
+        else:
+            case.write()
+        figures = ", ".join(f"{key} {value:.2f}" if isinstance(value, float) else f"{key} {value}"
+                            for key, value in case.figures.items())
+        print(f"{case.name}: {len(case.stimulus)} lines, {len(case.result.beats)} beats, "
+              f"DELAY_EST {'checked' if case.delay_stable else 'left out'}; {figures}")
+        for ok, text in case.checks:
+            print(f"  {'ok  ' if ok else 'MISS'} {text}")
+            failures += not ok
+    write_readme()
+    if failures:
+        print(f"{failures} intent checks missed")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
