@@ -60,6 +60,10 @@ where ``c`` is the centre tap (next section) and ``mu`` is unsigned 12-bit. The 
 ``D`` equals the echo delay between the transmit and receive ports in samples. ``DELAY_EST`` reads
 ``D`` from the same register that the read side uses.
 
+The DLL keeps ``D`` with eight more fraction bits, as the 35-bit ``D_fine`` in units of 2^-20
+sample, and ``D = D_fine >>> 8``. The extra bits let small loop steps add up instead of being
+floored away, which would bias the loop.
+
 ``D`` is held within ``D_MIN = 64`` and ``D_MAX = 32,704`` samples (``262,144`` to
 ``133,955,584`` in register units). Within that range a read never reaches a word that is not yet
 written or already overwritten, with packing, prefetch and pipeline included (section Delay line).
@@ -149,7 +153,7 @@ The error term follows a drifting delay. For an updating error (``CTRL.DLL_EN``)
   interpolator output with respect to ``mu``.
 - ``u = (a_c * g) >>> 12`` per component of the complex product, with ``a_c`` as used for ``r[n]``.
 - ``xi = s_I * u_I * 2^E_I + s_Q * u_Q * 2^E_Q``, which is ``Re{Q(e) * conj(w_c * g)}``.
-- ``delta_e = -clamp((xi * 2^DLL_GAIN.ERR) >>> 24, -255, 255)``.
+- ``delta_e = -clamp((xi * 2^DLL_GAIN.ERR) >>> 16, -65535, 65535)``, in units of ``D_fine``.
 
 The tap term centres the echo after acquisition or a tap clear, when the error term is zero because
 the error is uncorrelated with every sample in the span. It visits one tap a cycle, ``k = n mod N``,
@@ -158,12 +162,16 @@ symmetric set ``S = {k : |k - c| <= min(c, N-1-c)}`` count, so that equal magnit
 (tap 0 is left out for even ``N``). At the end of each sweep (``k = N - 1``):
 
 - ``cent = sum over S of (k - c) * m_k`` and ``peak = max over S of m_k``.
-- If ``CTRL.DLL_EN`` is 1, ``n >= H`` and ``peak >= DLL_GAIN.TAP_MIN``:
-  ``delta_t = clamp((cent * 2^DLL_GAIN.TAP) >>> 20, -255, 255)``, else 0.
+- If ``CTRL.DLL_EN`` is 1, ``n >= H``, ``v[n]`` is 1 and ``peak >= DLL_GAIN.TAP_MIN``:
+  ``delta_t = clamp((cent * 2^DLL_GAIN.TAP) >>> 12, -65535, 65535)``, else 0.
+
+The tap term needs a receive beat at the end of its sweep, so ``D`` stands still while the receive
+stream is idle.
 
 The peak test freezes the tap term while the taps hold no echo, so that noise alone never walks the
-delay away. ``D <- clamp(D + delta_e + delta_t, D_MIN, D_MAX)``, so one update moves ``D`` by less
-than 1/8 sample. The new ``D`` applies to every index ``m >= n + L_D``.
+delay away. ``D_fine <- clamp(D_fine + delta_e + delta_t, D_MIN, D_MAX)``, with the limits
+scaled to ``D_fine``, so one update moves ``D`` by less than 1/8 sample. The new ``D`` applies to
+every index ``m >= n + L_D``.
 
 Frequency-lock loop
 ~~~~~~~~~~~~~~~~~~~
@@ -171,11 +179,13 @@ Frequency-lock loop
 For an updating error (``CTRL.FLL_EN``), with ``r = r[n]``:
 
 - ``phi = s_Q * r_I * 2^E_Q - s_I * r_Q * 2^E_I``, which is ``Im{Q(e) * conj(r)}``.
-- ``I <- sat_24(I + ((phi * 2^FLL_GAIN.INT) >>> 30))``
-- ``P = sat_24((phi * 2^FLL_GAIN.PROP) >>> 22)``, and ``P = 0`` for an index that does not update.
+- ``I <- sat_40(I + ((phi * 2^FLL_GAIN.INT) >>> 14))``
+- ``P = sat_40((phi * 2^FLL_GAIN.PROP) >>> 6)``, and ``P = 0`` for an index that does not update.
 
-The frequency word for index ``m`` is ``f[m] = (FREQ_INIT + I + P) mod 2^24``, with ``I`` and ``P``
-as they stood after index ``m - L_F``. ``FREQ_EST`` reads ``(FREQ_INIT + I) mod 2^24``. One step of
+``I`` and ``P`` carry 16 fraction bits below the frequency word, so that small steps add up
+instead of being floored away. The frequency word for index ``m`` is
+``f[m] = (FREQ_INIT + ((I + P) >>> 16)) mod 2^24``, with ``I`` and ``P`` as they stood after index
+``m - L_F``. ``FREQ_EST`` reads ``(FREQ_INIT + (I >>> 16)) mod 2^24``. One step of
 ``f`` is 1.1 GHz / 2^24, about 65.6 Hz.
 
 Adaptation delay
@@ -219,7 +229,7 @@ Restart
 
 At the origin of a restart:
 
-- ``D`` is loaded with ``COARSE * 4096``, clamped to ``D_MIN`` and ``D_MAX``.
+- ``D_fine`` is loaded with ``COARSE * 2^20``, clamped to ``D_MIN`` and ``D_MAX``.
 - ``theta``, the FLL integrator ``I`` and the tap-term sweep start from 0.
 - ``z[m]`` for ``m < 0`` counts as 0 in the replica, and no error before ``n = H`` updates.
 
