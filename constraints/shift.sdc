@@ -15,8 +15,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]    ;# scan flops take their scan input
+set_case_analysis 1 [get_ports test_mode]  ;# every clock gate passes the clock
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
