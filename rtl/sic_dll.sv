@@ -14,7 +14,6 @@ module sic_dll
   input  logic        [15:0] tap_min,
   input  logic               flag_clear,
   input  logic               dll_update,         // stage 21
-  input  logic               dll_tap_enable,
   input  logic               loop_zero_i,
   input  logic               loop_negative_i,
   input  logic        [3:0]  loop_exponent_i,
@@ -31,18 +30,18 @@ module sic_dll
 
   localparam int CENTER = N_TAPS / 2;
   localparam int REACH = (CENTER < N_TAPS - 1 - CENTER) ? CENTER : N_TAPS - 1 - CENTER;
-  localparam logic [26:0] DELAY_RESET = 27'h0400 << 12;
+  localparam logic [34:0] FINE_RESET = 35'h0400 << 20;
+  localparam logic [34:0] FINE_MIN = {D_MIN, 8'd0};
+  localparam logic [34:0] FINE_MAX = {D_MAX, 8'd0};
 
   logic                      reset_q;
   logic                      flag_clear_q;
 
+  logic               [24:22] update_stage;
   logic signed        [27:0] error_term_i;
   logic signed        [27:0] error_term_q;
   logic signed        [28:0] correlation;        // xi
-  logic signed        [19:0] error_scaled;
-  logic               [24:22] update_stage;
-  logic                      step_valid;
-  logic               [24:22] tap_enable_stage;
+  logic signed        [27:0] error_scaled;
 
   logic signed        [5:0]  tap_offset;
   logic                      tap_in_set;
@@ -53,15 +52,17 @@ module sic_dll
   logic signed        [24:0] centroid;
   logic               [16:0] peak;
   logic                      sweep_last_s18;
-  logic signed        [19:0] tap_scaled;
+  logic signed        [27:0] tap_scaled;
   logic                      tap_valid_s19;
-  logic signed        [9:0]  tap_step [20:24];
+  logic signed        [16:0] tap_step [20:24];
   logic               [24:20] tap_valid;
 
-  logic signed        [9:0]  error_step;
-  logic signed        [10:0] delta;
-  logic signed        [27:0] delay_wide;
-  logic               [26:0] moved;
+  logic signed        [16:0] error_step;
+  logic signed        [17:0] delta;
+  logic                      step_valid;
+  logic               [34:0] delay_fine;         // D_fine, in 2^-20 sample
+  logic signed        [35:0] delay_wide;
+  logic               [34:0] moved;
   logic                      below_range;
   logic                      above_range;
   logic                      coarse_low;
@@ -86,14 +87,14 @@ module sic_dll
     return 28'(signed_value) <<< exponent;
   endfunction
 
-  function automatic logic signed [9:0] clamp_255(input logic signed [19:0] value);
-    if (value > 20'sd255) begin
-      return 10'sd255;
+  function automatic logic signed [16:0] clamp_step(input logic signed [27:0] value);
+    if (value > 28'sd65535) begin
+      return 17'sd65535;
     end
-    if (value < -20'sd255) begin
-      return -10'sd255;
+    if (value < -28'sd65535) begin
+      return -17'sd65535;
     end
-    return value[9:0];
+    return value[16:0];
   endfunction
 
   // RESET AND ACTION STAGE
@@ -108,10 +109,8 @@ module sic_dll
   always_ff @(posedge clk) begin
     if (reset_q || start) begin
       update_stage <= '0;
-      tap_enable_stage <= '0;
     end else begin
       update_stage <= {update_stage[23:22], dll_update};
-      tap_enable_stage <= {tap_enable_stage[23:22], dll_tap_enable};
     end
   end
 
@@ -126,7 +125,7 @@ module sic_dll
   end
 
   always_ff @(posedge clk) begin
-    error_scaled <= 20'((44'(correlation) <<< error_gain) >>> 24);
+    error_scaled <= 28'((44'(correlation) <<< error_gain) >>> 16);
   end
 
   // TAP TERM, WEIGHTS
@@ -156,12 +155,12 @@ module sic_dll
 
   // TAP TERM, STEP
   always_ff @(posedge clk) begin
-    tap_scaled <= 20'((40'(centroid) <<< tap_gain) >>> 20);
+    tap_scaled <= 28'((40'(centroid) <<< tap_gain) >>> 12);
     tap_valid_s19 <= sweep_last_s18 && (peak >= 17'(tap_min));
   end
 
   always_ff @(posedge clk) begin
-    tap_step[20] <= clamp_255(tap_scaled);
+    tap_step[20] <= clamp_step(tap_scaled);
     tap_valid[20] <= tap_valid_s19;
     for (int stage = 21; stage <= 24; stage++) begin
       tap_step[stage] <= tap_step[stage-1];
@@ -170,27 +169,28 @@ module sic_dll
   end
 
   // STEP
-  assign error_step = -clamp_255(error_scaled);
+  // Both terms need the same updating error, so one flag enables the step.
+  assign error_step = -clamp_step(error_scaled);
 
   always_ff @(posedge clk) begin
-    delta <= 11'(update_stage[24] ? error_step : 10'sd0) + 11'((tap_valid[24] & tap_enable_stage[24]) ? tap_step[24] : 10'sd0);
+    delta <= 18'(error_step) + 18'(tap_valid[24] ? tap_step[24] : 17'sd0);
   end
 
   always_ff @(posedge clk) begin
     if (reset_q || start) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= update_stage[24] | (tap_valid[24] & tap_enable_stage[24]);
+      step_valid <= update_stage[24];
     end
   end
 
   // DELAY REGISTER
-  // The range test adds D, delta and the limit in one carry-save sum for
-  // each end, so the clamp does not wait for the sum.
-  assign delay_wide = signed'({1'b0, delay});
-  assign moved = 27'(delay_wide + 28'(delta));
-  assign below_range = (delay_wide + 28'(delta) - signed'({1'b0, D_MIN})) < 28'sd0;
-  assign above_range = (delay_wide + 28'(delta) - signed'({1'b0, D_MAX})) > 28'sd0;
+  // The range test adds D_fine, delta and the limit in one carry-save sum
+  // for each end, so the clamp does not wait for the sum.
+  assign delay_wide = signed'({1'b0, delay_fine});
+  assign moved = 35'(delay_wide + 36'(delta));
+  assign below_range = (delay_wide + 36'(delta) - signed'({1'b0, FINE_MIN})) < 36'sd0;
+  assign above_range = (delay_wide + 36'(delta) - signed'({1'b0, FINE_MAX})) > 36'sd0;
   assign coarse_low = coarse < 15'd64;
   assign coarse_high = coarse > 15'd32704;
 
@@ -203,23 +203,25 @@ module sic_dll
 
   always_ff @(posedge delay_clk) begin
     if (reset_q) begin
-      delay <= DELAY_RESET;
+      delay_fine <= FINE_RESET;
     end else if (start) begin
       if (coarse_low) begin
-        delay <= D_MIN;
+        delay_fine <= FINE_MIN;
       end else if (coarse_high) begin
-        delay <= D_MAX;
+        delay_fine <= FINE_MAX;
       end else begin
-        delay <= {coarse, 12'd0};
+        delay_fine <= {coarse, 20'd0};
       end
     end else if (below_range) begin
-      delay <= D_MIN;
+      delay_fine <= FINE_MIN;
     end else if (above_range) begin
-      delay <= D_MAX;
+      delay_fine <= FINE_MAX;
     end else begin
-      delay <= moved;
+      delay_fine <= moved;
     end
   end
+
+  assign delay = delay_fine[34:8];
 
   // CLAMP FLAG
   always_ff @(posedge clk) begin

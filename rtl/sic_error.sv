@@ -29,7 +29,6 @@ module sic_error
   output logic               tap_negative_q,
   output logic        [4:0]  tap_shift_q,
   output logic               dll_update,
-  output logic               dll_tap_enable,     // n >= H with the DLL enabled
   output logic               fll_update,
   output logic               loop_zero_i,
   output logic               loop_negative_i,
@@ -162,12 +161,10 @@ module sic_error
     if (reset_q) begin
       tap_update <= 1'b0;
       dll_update <= 1'b0;
-      dll_tap_enable <= 1'b0;
       fll_update <= 1'b0;
     end else begin
       tap_update <= slot_update & adapt_enable;
       dll_update <= slot_update & dll_enable;
-      dll_tap_enable <= holdoff_done & dll_enable;
       fll_update <= slot_update & fll_enable;
     end
   end

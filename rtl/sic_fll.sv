@@ -31,12 +31,12 @@ module sic_fll (
   logic signed        [23:0] term_i;             // s_Q * r_I * 2^E_Q
   logic signed        [23:0] term_q;             // s_I * r_Q * 2^E_I
   logic signed        [24:0] discriminator;      // phi
-  logic signed        [9:0]  integral_step [24:25];
-  logic signed        [17:0] proportional [24:26];
+  logic signed        [25:0] integral_step [24:25];
+  logic signed        [33:0] proportional [24:26];
 
-  logic signed        [23:0] integral;           // I
+  logic signed        [39:0] integral;           // I, 16 bits below the frequency word
   logic                      integral_clk;
-  logic signed        [24:0] integral_sum;
+  logic signed        [40:0] integral_sum;
   logic               [23:0] partial;
 
   // s * v * 2^E, with s given as zero and negative flags.
@@ -57,11 +57,11 @@ module sic_fll (
     return 24'(signed_value) <<< exponent;
   endfunction
 
-  function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
-    if (value[24] != value[23]) begin
-      return value[24] ? 24'sh800000 : 24'sh7fffff;
+  function automatic logic signed [39:0] saturate_40(input logic signed [40:0] value);
+    if (value[40] != value[39]) begin
+      return value[40] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
     end
-    return value[23:0];
+    return value[39:0];
   endfunction
 
   // RESET STAGE
@@ -99,15 +99,15 @@ module sic_fll (
   end
 
   // LOOP FILTER TERMS
-  // |phi| <= 2^23, so P stays below 2^17 and needs no saturation.
+  // |phi| <= 2^23, so P stays within 2^32 and needs no saturation.
   always_ff @(posedge clk) begin
-    integral_step[24] <= 10'((40'(discriminator) <<< int_gain) >>> 30);
+    integral_step[24] <= 26'((40'(discriminator) <<< int_gain) >>> 14);
     integral_step[25] <= integral_step[24];
   end
 
   always_ff @(posedge clk) begin
     if (update_stage[23] && !start) begin
-      proportional[24] <= 18'((40'(discriminator) <<< prop_gain) >>> 22);
+      proportional[24] <= 34'((40'(discriminator) <<< prop_gain) >>> 6);
     end else begin
       proportional[24] <= '0;
     end
@@ -116,7 +116,7 @@ module sic_fll (
   end
 
   // INTEGRATOR
-  assign integral_sum = 25'(integral) + 25'(integral_step[25]);
+  assign integral_sum = 41'(integral) + 41'(integral_step[25]);
 
   sic_clock_gate u_gate_integral (
     .clk         (clk),
@@ -129,15 +129,16 @@ module sic_fll (
     if (reset_q || start) begin
       integral <= '0;
     end else begin
-      integral <= saturate_24(integral_sum);
+      integral <= saturate_40(integral_sum);
     end
   end
 
   // FREQUENCY WORD
+  // Only bits 39:16 of I + P reach the word, so the sum may wrap.
   always_ff @(posedge clk) begin
-    partial <= 24'(integral + 24'(proportional[26]));
+    partial <= 24'((integral + 40'(proportional[26])) >>> 16);
     freq <= freq_init + partial;
-    freq_est <= freq_init + integral;
+    freq_est <= freq_init + integral[39:16];
   end
 
 endmodule
