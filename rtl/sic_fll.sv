@@ -16,7 +16,7 @@ module sic_fll (
   input  logic        [3:0]  loop_exponent_q,
   input  logic signed [11:0] replica_i,          // stage 19
   input  logic signed [11:0] replica_q,
-  output logic        [23:0] freq,               // f[n + 20], written at the end of stage 27
+  output logic        [23:0] frequency,          // f[n + 20], written at the end of stage 27
   output logic        [23:0] freq_est
 );
 
@@ -137,7 +137,7 @@ module sic_fll (
   // Only bits 39:16 of I + P reach the word, so the sum may wrap.
   always_ff @(posedge clk) begin
     partial <= 24'((integral + 40'(proportional[26])) >>> 16);
-    freq <= freq_init + partial;
+    frequency <= freq_init + partial;
     freq_est <= freq_init + integral[39:16];
   end
 
