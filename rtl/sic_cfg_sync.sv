@@ -37,7 +37,6 @@ module sic_cfg_sync (
   input  logic        clk_smp,
   input  logic        reset_smp,
   input  logic        config_needed,
-  output logic        bundle_taken,
   output logic        cancel_enable,
   output logic        adapt_enable,
   output logic        dll_enable,
@@ -104,6 +103,7 @@ module sic_cfg_sync (
   logic                   bundle_request_smp;
   logic                   bundle_acknowledge;
   logic                   bundle_take;
+  logic                   bundle_taken;
   logic [BUNDLE_BITS-1:0] bundle_smp;
   logic                   clk_bundle_smp;
   logic                   status_request_smp;
