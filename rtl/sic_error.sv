@@ -53,6 +53,8 @@ module sic_error
   logic                      running;
   logic               [5:0]  count;
   logic                      holdoff_done;
+  logic                      previous_done;
+  logic                      tap_ready;
   logic                      slot_update;
 
   logic                      valid_s20;
@@ -116,14 +118,18 @@ module sic_error
 
   // INDEX COUNT
   // The count restarts with the start pulse and stops once slot H is at
-  // stage 20. An error whose slot is before the origin never updates.
+  // stage 20. For the loops every slot from -19 on is judged in the new
+  // count. The taps keep the old judgement up to slot -10, whose update
+  // still reaches r[-1], and take the new one from slot -9 on.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       running <= 1'b0;
       count <= '0;
+      previous_done <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
       count <= '0;
+      previous_done <= running & (count == COUNT_LIMIT);
     end else if (running && count != COUNT_LIMIT) begin
       count <= count + 6'd1;
     end
@@ -131,6 +137,16 @@ module sic_error
 
   assign holdoff_done = running & (count == COUNT_LIMIT) & ~start;
   assign slot_update = valid_s20 & holdoff_done;
+
+  always_comb begin
+    if (start) begin
+      tap_ready = running & (count == COUNT_LIMIT);
+    end else if (running && count < 6'd9) begin
+      tap_ready = previous_done;
+    end else begin
+      tap_ready = holdoff_done;
+    end
+  end
 
   // ERROR AND OUTPUT BEAT
   always_ff @(posedge clk) begin
@@ -163,7 +179,7 @@ module sic_error
       dll_update <= 1'b0;
       fll_update <= 1'b0;
     end else begin
-      tap_update <= slot_update & adapt_enable;
+      tap_update <= valid_s20 & tap_ready & adapt_enable;
       dll_update <= slot_update & dll_enable;
       fll_update <= slot_update & fll_enable;
     end

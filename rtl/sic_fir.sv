@@ -61,8 +61,8 @@ module sic_fir
   logic signed        [28:0] derivative_qq;
   logic signed        [28:0] derivative_iq;
   logic signed        [28:0] derivative_qi;
-  logic signed        [16:0] derivative_delay_i [17:21];
-  logic signed        [16:0] derivative_delay_q [17:21];
+  logic signed        [16:0] derivative_delay_i [16:21];
+  logic signed        [16:0] derivative_delay_q [16:21];
 
   logic               [4:0]  sweep_counter;
   logic signed        [15:0] sweep_coefficient_i;
@@ -133,7 +133,6 @@ module sic_fir
       .clk               (clk),
       .test_mode         (test_mode),
       .clear             (clear_q),
-      .start             (start),
       .product_z_i       (line_i[k]),
       .product_z_q       (line_q[k]),
       .update_z_i        (line_i[k+ADAPT_D]),
@@ -208,9 +207,9 @@ module sic_fir
 
   // |a_c * g| < 2^28, so u = (a_c * g) >>> 12 fits 17 bits.
   always_ff @(posedge clk) begin
-    derivative_delay_i[17] <= 17'((30'(derivative_ii) - 30'(derivative_qq)) >>> 12);
-    derivative_delay_q[17] <= 17'((30'(derivative_iq) + 30'(derivative_qi)) >>> 12);
-    for (int stage = 18; stage <= 21; stage++) begin
+    derivative_delay_i[16] <= 17'((30'(derivative_ii) - 30'(derivative_qq)) >>> 12);
+    derivative_delay_q[16] <= 17'((30'(derivative_iq) + 30'(derivative_qi)) >>> 12);
+    for (int stage = 17; stage <= 21; stage++) begin
       derivative_delay_i[stage] <= derivative_delay_i[stage-1];
       derivative_delay_q[stage] <= derivative_delay_q[stage-1];
     end

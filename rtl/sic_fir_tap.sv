@@ -3,7 +3,6 @@ module sic_fir_tap (
   input  logic               clk,
   input  logic               test_mode,
   input  logic               clear,              // reset or tap clear
-  input  logic               start,
   input  logic signed [11:0] product_z_i,        // z line position k
   input  logic signed [11:0] product_z_q,
   input  logic signed [11:0] update_z_i,         // z line position k + d
@@ -83,11 +82,8 @@ module sic_fir_tap (
   end
 
   // UPDATE TERMS
-  // The start pulse drops the update in the fan-out register, and below the
-  // one already in the term registers, so that no error from before the
-  // restart reaches the taps after it.
   always_ff @(posedge clk) begin
-    term_valid <= update_enable & ~start;
+    term_valid <= update_enable;
     term_ii <= update_term(update_zero_i, update_negative_i, update_shift_i, update_z_i);
     term_qq <= update_term(update_zero_q, update_negative_q, update_shift_q, update_z_q);
     term_qi <= update_term(update_zero_q, update_negative_q, update_shift_q, update_z_i);
@@ -95,7 +91,7 @@ module sic_fir_tap (
   end
 
   // COEFFICIENT ACCUMULATE
-  assign accumulate = term_valid & ~start;
+  assign accumulate = term_valid;
   assign sum_i = 25'(weight_i) + 25'(term_ii) + 25'(term_qq);
   assign sum_q = 25'(weight_q) + 25'(term_qi) + 25'(term_iq);
 

@@ -21,6 +21,7 @@ module sic_fll (
 );
 
   logic                      reset_q;
+  logic               [5:2]  start_stage;
 
   logic signed        [11:0] replica_s20_i;
   logic signed        [11:0] replica_s20_q;
@@ -78,13 +79,16 @@ module sic_fll (
   end
 
   // SLOT FLAGS
-  // The start pulse empties the pipeline, so that f[m] for m >= 0 carries no
-  // update from a slot before the origin.
+  // The start pulse drops slot -20 at the fan-out register, and the error
+  // unit holds back the later ones. Slots -24 to -21 still update I, because
+  // they set f of slots -4 to -1, and I is cleared just after them.
   always_ff @(posedge clk) begin
-    if (reset_q || start) begin
+    if (reset_q) begin
       update_stage <= '0;
+      start_stage <= '0;
     end else begin
-      update_stage <= {update_stage[24:22], fll_update};
+      update_stage <= {update_stage[24:22], fll_update & ~start};
+      start_stage <= {start_stage[4:2], start};
     end
   end
 
@@ -106,7 +110,7 @@ module sic_fll (
   end
 
   always_ff @(posedge clk) begin
-    if (update_stage[23] && !start) begin
+    if (update_stage[23]) begin
       proportional[24] <= 34'((40'(discriminator) <<< prop_gain) >>> 6);
     end else begin
       proportional[24] <= '0;
@@ -120,13 +124,13 @@ module sic_fll (
 
   sic_clock_gate u_gate_integral (
     .clk         (clk),
-    .enable      (reset_q | start | update_stage[25]),
+    .enable      (reset_q | start_stage[5] | update_stage[25]),
     .test_enable (test_mode),
     .gated_clk   (integral_clk)
   );
 
   always_ff @(posedge integral_clk) begin
-    if (reset_q || start) begin
+    if (reset_q || start_stage[5]) begin
       integral <= '0;
     end else begin
       integral <= saturate_40(integral_sum);
