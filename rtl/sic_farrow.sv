@@ -33,6 +33,7 @@ module sic_farrow (
     logic signed [23:0] q3;
     logic signed [23:0] q2;
     logic signed [24:0] q1;
+    logic signed [24:0] q1_10;
     logic signed [24:0] p2;
     logic signed [25:0] p1_next;
     logic signed [13:0] h1;
@@ -60,9 +61,10 @@ module sic_farrow (
     // HORNER STEPS
     always_ff @(posedge clk) begin
       p2 <= 25'((25'(q3) >>> 12) * mu_9) + 25'(q2);
+      q1_10 <= q1;
     end
 
-    assign p1_next = 26'((26'(p2) >>> 12) * mu_10) + 26'(q1);
+    assign p1_next = 26'((26'(p2) >>> 12) * mu_10) + 26'(q1_10);
     assign h1 = 14'(p1_next >>> 12);
 
     always_ff @(posedge clk) begin

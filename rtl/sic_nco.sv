@@ -3,7 +3,7 @@ module sic_nco (
   input  logic               clk,
   input  logic               reset,
   input  logic               start,      // stage 1
-  input  logic        [23:0] freq,       // stage 8
+  input  logic        [23:0] frequency,  // stage 8
   output logic signed [11:0] cosine,     // stage 11
   output logic signed [11:0] sine
 );
@@ -32,12 +32,12 @@ module sic_nco (
   end
 
   // PHASE ACCUMULATOR
-  // theta holds theta[n] at stage 8 and takes f[n] in the same cycle.
+  // theta holds theta[n] at stage 8 and adds f[n] in the same cycle.
   always_ff @(posedge clk) begin
     if (reset_q || start_stage[7]) begin
       theta <= '0;
     end else begin
-      theta <= theta + freq;
+      theta <= theta + frequency;
     end
   end
 
