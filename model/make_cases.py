@@ -69,8 +69,8 @@ def suppression(result, echo, origin, start, stop):
     return depth_db(np.mean(np.abs(target) ** 2), np.mean(np.abs(target - replica[index]) ** 2))
 
 
-def convergence_index(result, echo, origin, stop, target_db, window=512):
-    for start in range(0, stop - window, window // 4):
+def convergence_index(result, echo, origin, stop, target_db, window=512, first=0):
+    for start in range(first, stop - window, window // 4):
         if suppression(result, echo, origin, start, start + window) >= target_db:
             return start + window
     return None
@@ -97,7 +97,7 @@ class Case:
         self.origin = stimulus.origin
         self.stream = self.result.length_stream
         self.drops = self.latency_invariant_drops()
-        self.delay_stable = self.check_delay_stable()
+        self.expect(self.delay_steady(), "D steady once the receive stream has ended")
 
     def latency_invariant_drops(self):
         beat_lines = [self.origin + n for n in self.result.beat_index]
@@ -106,10 +106,8 @@ class Case:
         self.expect(len(counts) == 1, f"drop count independent of the output latency {sorted(counts)}")
         return counts.pop()
 
-    def check_delay_stable(self):
-        after = self.result.delay_after
-        tail = after[self.stream + 500:]
-        return len(set(tail)) == 1
+    def delay_steady(self):
+        return len(set(self.result.delay_fine_after[self.stream - 1:])) == 1
 
     def expect(self, condition, text):
         self.checks.append((bool(condition), text))
@@ -126,10 +124,7 @@ class Case:
     def final_entries(self):
         regs = self.result.registers
         status = regs["CLAMP"] << 2 | (1 if self.drops else 0) << 3 | N_TAPS << 8
-        entries = [(0x20, status)]
-        if self.delay_stable:
-            entries.append((0x24, regs["DELAY_EST"]))
-        entries.append((0x28, regs["FREQ_EST"]))
+        entries = [(0x20, status), (0x24, regs["DELAY_EST"]), (0x28, regs["FREQ_EST"])]
         if self.keep_powers:
             entries.append((0x2C, regs["ERR_POWER"]))
             entries.append((0x30, regs["RX_POWER"]))
@@ -160,7 +155,7 @@ def scene(seed, lines, origin, delay, gain=8 * np.exp(0.7j), **options):
 
 
 def tracking_registers(**fields):
-    base = dict(cancel_en=1, adapt_en=1, step=9, dll_err=0, dll_tap=12, tap_min=2000)
+    base = dict(cancel_en=1, adapt_en=1, step=8, dll_err=15, dll_tap=12, tap_min=2000)
     base.update(fields)
     return Registers(**base)
 
@@ -187,7 +182,7 @@ def case_single_echo():
 def case_converge():
     origin, stream, coarse, delay, doppler = 1530, 12000, 1500, 1500.63, 300
     stimulus, echo, _ = scene(12, origin + stream, origin, delay, doppler_word=doppler)
-    registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=12, fll_int=15, coarse=coarse)
+    registers = tracking_registers(step=7, dll_tap=11, dll_en=1, fll_en=1, fll_prop=12, fll_int=15, coarse=coarse)
     case = Case("converge", registers, stimulus, echo)
     depth = suppression(case.result, echo, origin, stream - 1000, stream)
     error = case.delay_at(case.stream - 1) - delay
@@ -211,7 +206,8 @@ def case_workload():
     beats = len(case.result.beats)
     case.figures.update(samples_per_cycle=beats / stream, suppression_5k_db=depth_early,
                         suppression_db=depth, register_depth_db=case.register_depth(),
-                        freq_est=case.freq_est(), freq_truth=doppler)
+                        delay_error=case.delay_samples() - delay, freq_est=case.freq_est(), freq_truth=doppler,
+                        converged_at=convergence_index(case.result, echo, origin, stream, 15))
     case.expect(len(stimulus) > 32768, "longer than one pass of the delay line")
     case.expect(beats == stream and case.drops == 0, "one output beat per cycle, no drops")
     case.expect(depth_early >= 15, f"echo suppression at 5,000 {depth_early:.1f} dB >= 15 dB")
@@ -265,11 +261,23 @@ def case_gaps():
     valid = int(np.sum(rx_valid))
     depth = suppression(case.result, echo, origin, stream - 1500, stream)
     case.figures.update(rx_gap_cycles=stream - valid, tx_gap_cycles=int(lines - np.sum(tx_valid)),
-                        suppression_db=depth, register_depth_db=case.register_depth())
+                        suppression_db=depth, register_depth_db=case.register_depth(),
+                        delay_error=case.delay_samples() - delay,
+                        converged_at=convergence_index(case.result, echo, origin, stream, 15))
     case.expect(len(case.result.beats) == valid, "one output beat per receive beat")
     case.expect(stream - valid >= 500 and lines - np.sum(tx_valid) >= 500, "at least 500 gap cycles on each stream")
     case.expect(depth >= 10, f"echo suppression with gaps {depth:.1f} dB >= 10 dB")
     return case
+
+
+def held_at_limit(case, limit, name, settle=500):
+    """The tap term returns D to the limit at every sweep end, the error term dithers it in between."""
+    fine = np.array(case.result.delay_fine_after[:case.stream], dtype=np.int64)
+    ends = np.arange(settle + N_TAPS - 1 - settle % N_TAPS, case.stream, N_TAPS)
+    distance = int(np.max(np.abs(fine[settle:] - limit)))
+    case.figures.update(largest_distance_fine=distance)
+    case.expect(np.all(fine[ends] == limit), f"D on {name} at every sweep end after index {settle}")
+    case.expect(distance < 1 << 14, f"D within 1/64 sample of {name} after index {settle}")
 
 
 def case_clamp_top():
@@ -278,13 +286,13 @@ def case_clamp_top():
     stimulus, echo, _ = scene(17, origin + stream, origin, delay)
     registers = tracking_registers(dll_en=1, dll_err=15, dll_tap=15, tap_min=1000, coarse=0x7FFF)
     case = Case("clamp", registers, stimulus, echo)
-    steps = np.diff(np.array(case.result.delay_after[:case.stream], dtype=np.int64))
-    case.figures.update(largest_step=int(np.max(np.abs(steps))), final_delay=case.delay_samples(),
+    steps = np.diff(np.array(case.result.delay_fine_after[:case.stream], dtype=np.int64))
+    case.figures.update(largest_step_fine=int(np.max(np.abs(steps))), final_delay=case.delay_samples(),
                         clamp_index=case.result.clamp_index)
     case.expect(case.result.registers["CLAMP"] == 1, "STATUS.CLAMP set")
-    case.expect(case.result.registers["DELAY_EST"] == sic_model.D_MAX, "DELAY_EST held at D_MAX")
+    held_at_limit(case, sic_model.D_FINE_MAX, "D_MAX")
     case.expect(max(case.result.delay_after) <= sic_model.D_MAX, "D never above D_MAX")
-    case.expect(np.max(np.abs(steps)) <= 510, "one update moves D by at most 510")
+    case.expect(np.max(np.abs(steps)) <= 2 * sic_model.STEP_LIMIT, "one update moves D by less than 1/8 sample")
     return case
 
 
@@ -293,12 +301,12 @@ def case_clamp_bottom():
     stimulus, echo, _ = scene(18, origin + stream, origin, delay)
     registers = tracking_registers(dll_en=1, dll_err=15, dll_tap=15, tap_min=1000, coarse=10)
     case = Case("clamp_bottom", registers, stimulus, echo)
-    steps = np.diff(np.array(case.result.delay_after[:case.stream], dtype=np.int64))
-    case.figures.update(largest_step=int(np.max(np.abs(steps))), final_delay=case.delay_samples())
+    steps = np.diff(np.array(case.result.delay_fine_after[:case.stream], dtype=np.int64))
+    case.figures.update(largest_step_fine=int(np.max(np.abs(steps))), final_delay=case.delay_samples())
     case.expect(case.result.registers["CLAMP"] == 1, "STATUS.CLAMP set")
     case.expect(min(case.result.delay_after) >= sic_model.D_MIN, "D never below D_MIN")
-    case.expect(case.result.registers["DELAY_EST"] == sic_model.D_MIN, "DELAY_EST held at D_MIN")
-    case.expect(np.max(np.abs(steps)) <= 510, "one update moves D by at most 510")
+    held_at_limit(case, sic_model.D_FINE_MIN, "D_MIN")
+    case.expect(np.max(np.abs(steps)) <= 2 * sic_model.STEP_LIMIT, "one update moves D by less than 1/8 sample")
     return case
 
 
@@ -309,7 +317,8 @@ def case_reset(name, seed):
     case = Case(name, tracking_registers(dll_en=1, coarse=150), stimulus, echo,
                 extra_writes=[(0x20, 0xC)], keep_powers=keep)
     depth = suppression(case.result, echo, origin, stream - 1000, stream)
-    case.figures.update(suppression_db=depth)
+    case.figures.update(suppression_db=depth, delay_error=case.delay_samples() - delay,
+                        converged_at=convergence_index(case.result, echo, origin, stream, 15))
     case.expect(depth >= 15, f"echo suppression {depth:.1f} dB >= 15 dB")
     return case
 
@@ -405,9 +414,10 @@ def case_fade():
     drift = fade_end - fade_start
     depth_before = suppression(case.result, echo, origin, on_first - 1000, on_first)
     depth = suppression(case.result, echo, origin, stream - 1000, stream)
-    recovered = convergence_index(case.result, echo, origin, stream, depth_before - 3)
+    recovered = convergence_index(case.result, echo, origin, stream, depth_before - 3, first=on_first + off)
     case.figures.update(drift_in_fade=drift, delay_error=case.delay_at(stream - 1) - delay,
-                        suppression_before_db=depth_before, suppression_db=depth)
+                        suppression_before_db=depth_before, suppression_db=depth,
+                        recovered_after=None if recovered is None else recovered - on_first - off)
     case.expect(abs(drift) < 0.25, f"delay drift over the fade {drift:+.3f} samples, within 0.25")
     case.expect(depth >= depth_before - 3, f"suppression recovers ({depth:.1f} dB against {depth_before:.1f} dB)")
     return case
@@ -422,13 +432,9 @@ root, from the reference model in ``model/``. Edit the generator and rerun it ra
 case. Each folder holds ``writes.hex``, ``stim.hex``, ``expect.hex`` and ``final.hex`` in the format
 of the testbench. The first line of each file is the entry count.
 
-We leave a register out of ``final.hex`` where the specification does not fix its value at the time
-of the read:
-
-- ``DELAY_EST`` is left out when the tap term of the DLL still moves ``D`` after the stream has
-  ended, because the tap term does not wait for receive beats.
-- ``ERR_POWER`` and ``RX_POWER`` are left out of ``reset_cfg``, because a ``clk_cfg`` reset does not
-  clear them and the bench streams the case after earlier traffic.
+Both DLL terms need a receive beat, so ``D`` stands still once the stream has ended and every
+``final.hex`` checks ``DELAY_EST``. We leave ``ERR_POWER`` and ``RX_POWER`` out of ``reset_cfg``,
+because a ``clk_cfg`` reset does not clear them and the bench streams the case after earlier traffic.
 
 ``expect.hex`` holds every output beat as if none were dropped. In ``stalls`` the ninth single stall
 drops one beat, so the delivered stream is ``expect.hex`` without one beat, and ``OUT_DROPS`` reads 1.
@@ -467,8 +473,7 @@ def main():
             case.write()
         figures = ", ".join(f"{key} {value:.2f}" if isinstance(value, float) else f"{key} {value}"
                             for key, value in case.figures.items())
-        print(f"{case.name}: {len(case.stimulus)} lines, {len(case.result.beats)} beats, "
-              f"DELAY_EST {'checked' if case.delay_stable else 'left out'}; {figures}")
+        print(f"{case.name}: {len(case.stimulus)} lines, {len(case.result.beats)} beats; {figures}")
         for ok, text in case.checks:
             print(f"  {'ok  ' if ok else 'MISS'} {text}")
             failures += not ok

@@ -3,8 +3,13 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+FINE_BITS = 8
 D_MIN = 64 * 4096
 D_MAX = 32704 * 4096
+D_FINE_MIN = D_MIN << FINE_BITS
+D_FINE_MAX = D_MAX << FINE_BITS
+STEP_LIMIT = 65535
+FLL_FRACTION = 16
 L_A = 9
 L_D = 24
 L_F = 20
@@ -142,9 +147,9 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
 
     # STATE
     clamp_flag = 0
-    delay = regs.coarse * 4096
-    if delay < D_MIN or delay > D_MAX:
-        delay = clamp(delay, D_MIN, D_MAX)
+    delay = regs.coarse << 20
+    if delay < D_FINE_MIN or delay > D_FINE_MAX:
+        delay = clamp(delay, D_FINE_MIN, D_FINE_MAX)
         clamp_flag = 1
     clamp_index = 0 if clamp_flag else None
     delay_after = [delay] * length
@@ -168,7 +173,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
 
     for n in range(length):
         # READ POSITION
-        read_delay = delay_after[n - L_D] if n >= L_D else delay
+        read_delay = (delay_after[n - L_D] if n >= L_D else delay) >> FINE_BITS
         position = (n + c) * 4096 - read_delay
         k = position >> 12
         mu = position & 4095
@@ -185,7 +190,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
         z_i[zbase + n] = zi
         z_q[zbase + n] = zq
         if n >= L_F:
-            freq = (regs.freq_init + freq_after[n - L_F]) & MASK24
+            freq = (regs.freq_init + (freq_after[n - L_F] >> FLL_FRACTION)) & MASK24
         else:
             freq = regs.freq_init & MASK24
         theta = (theta + freq) & MASK24
@@ -240,18 +245,18 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
             u_i = (a_i[c] * g_i - a_q[c] * g_q) >> 12
             u_q = (a_i[c] * g_q + a_q[c] * g_i) >> 12
             xi = s_i * u_i * (1 << exp_i) + s_q * u_q * (1 << exp_q)
-            delta -= clamp((xi << regs.dll_err) >> 24, -255, 255)
+            delta -= clamp((xi << regs.dll_err) >> 16, -STEP_LIMIT, STEP_LIMIT)
         sweep_tap = n % n_taps
         magnitude[sweep_tap] = abs(a_i[sweep_tap]) + abs(a_q[sweep_tap])
-        if sweep_tap == n_taps - 1 and regs.dll_en and n >= h_first:
+        if sweep_tap == n_taps - 1 and regs.dll_en and n >= h_first and valid:
             peak = max(magnitude[k] for k in sweep_set)
             if peak >= regs.tap_min:
                 cent = sum((k - c) * magnitude[k] for k in sweep_set)
-                delta += clamp((cent << regs.dll_tap) >> 20, -255, 255)
+                delta += clamp((cent << regs.dll_tap) >> 12, -STEP_LIMIT, STEP_LIMIT)
         previous = delay_after[n - 1] if n else delay
         moved = previous + delta
-        if moved < D_MIN or moved > D_MAX:
-            moved = clamp(moved, D_MIN, D_MAX)
+        if moved < D_FINE_MIN or moved > D_FINE_MAX:
+            moved = clamp(moved, D_FINE_MIN, D_FINE_MAX)
             if not clamp_flag:
                 clamp_index = n
             clamp_flag = 1
@@ -261,8 +266,8 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
         proportional = 0
         if updating and regs.fll_en:
             phi = s_q * r_i * (1 << exp_q) - s_i * r_q * (1 << exp_i)
-            integrator = sat(integrator + ((phi << regs.fll_int) >> 30), 24)
-            proportional = sat((phi << regs.fll_prop) >> 22, 24)
+            integrator = sat(integrator + ((phi << regs.fll_int) >> 14), 40)
+            proportional = sat((phi << regs.fll_prop) >> 6, 40)
         freq_after[n] = integrator + proportional
 
         if trace:
@@ -285,14 +290,15 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
                 a_q[tap] = w_q[tap] >> 8
 
     registers_out = {
-        "DELAY_EST": delay_after[-1],
-        "FREQ_EST": (regs.freq_init + integrator) & MASK24,
+        "DELAY_EST": delay_after[-1] >> FINE_BITS,
+        "FREQ_EST": (regs.freq_init + (integrator >> FLL_FRACTION)) & MASK24,
         "ERR_POWER": err_power,
         "RX_POWER": rx_power,
         "CLAMP": clamp_flag,
     }
     result = Result(beats, beat_index, registers_out, list(zip(a_i, a_q)))
-    result.delay_after = delay_after
+    result.delay_fine_after = delay_after
+    result.delay_after = [value >> FINE_BITS for value in delay_after]
     result.clamp_index = clamp_index
     result.length_stream = n_total - origin
     if trace:
