@@ -97,7 +97,7 @@ address  name            access  reset        fields
 0x20     ``STATUS``      r, w1c  see below    [0] SMP_RESET, [1] BUSY, [2] CLAMP (sticky),
                                               [3] DROP (sticky), [12:8] N_TAPS
 0x24     ``DELAY_EST``   r       0x0          [26:0] ``D``, in 1/4096 sample
-0x28     ``FREQ_EST``    r       0x0          [23:0] ``FREQ_INIT + I``, signed
+0x28     ``FREQ_EST``    r       0x0          [23:0] ``FREQ_INIT + (I >>> 16)``, signed
 0x2C     ``ERR_POWER``   r       0x0          [31:0] error power, 256 times the mean
 0x30     ``RX_POWER``    r       0x0          [31:0] receive power, 256 times the mean
 0x34     ``OUT_DROPS``   r       0x0          [31:0] dropped output beats, saturating

@@ -253,6 +253,27 @@ up to one a cycle, the FIFO drains only in receive gaps. The block therefore tol
 ``out_tready`` low cycles in total between receive gaps, and the integration must otherwise keep
 ``out_tready`` high.
 
+Performance
+-----------
+
+The figures below come from the reference model on the generated cases (``python3
+model/make_cases.py``, commit 7effec3), with a wanted carrier 20 dB below the echo and noise 35 dB
+below it. Suppression is the echo power over the power of the echo minus the replica, in the last
+1,000 indices. The wanted carrier limits the depth that ``ERR_POWER`` and ``RX_POWER`` show.
+
+=============  ===========  =========  =========================  =========================
+case           suppression  15 dB at   ``DELAY_EST`` error        ``FREQ_EST`` error
+=============  ===========  =========  =========================  =========================
+workload       23.2 dB      n = 1280   -0.06 sample               -1 step
+converge       27.5 dB      n = 1792   +0.01 sample               -8 steps
+single_echo    26.8 dB      n = 640    0 (DLL off)
+recentre       28.1 dB      n = 2816   -0.12 sample
+gaps           22.6 dB      n = 1024   +0.19 sample
+=============  ===========  =========  =========================  =========================
+
+The bench requires at least 15 dB of suppression, as the ratio of ``RX_POWER`` to ``ERR_POWER``
+cannot show it, through bit-exact agreement with the model, whose generator fails below it.
+
 Delay line
 ----------
 
