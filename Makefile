@@ -4,7 +4,7 @@ THREADS ?= 8
 KIT := build/kit
 FLOW := build/flow
 SIGNOFF_CONFIG ?= signoff/sic.toml
-RTL ?= $(sort $(wildcard rtl/*.sv))
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all kit synth floorplan place early picture check-floorplan clean-flow FORCE
 all: place

@@ -86,8 +86,8 @@ if {[info exists ::scan_controls_free] && $::scan_controls_free} {
 
 # CROSSINGS
 set first_stages [get_pins -hierarchical *meta_stage*/D]
-set bundle_captures [get_pins -hierarchical *bundle_smp*/D]
-set snapshot_captures [get_pins -hierarchical *status_cfg*/D]
+set bundle_captures [get_pins -hierarchical u_cfg_sync.bundle_smp*/D]
+set snapshot_captures [get_pins -hierarchical u_cfg_sync.status_cfg*/D]
 
 # The resets are asynchronous at the pins and reach only the first stages of
 # their synchronizers, which allow one clk_smp period.

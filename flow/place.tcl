@@ -82,7 +82,7 @@ file mkdir $report_dir
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/place_wns.txt
 report_tns > $report_dir/place_tns.txt
-report_checks -path_delay max -group_path_count 10 -format end > $report_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 10 -format summary > $report_dir/place_paths.txt
 report_checks -path_delay max -fields {slew cap} > $report_dir/place_worst.txt
 report_design_area > $report_dir/place_area.txt
 save_stage
