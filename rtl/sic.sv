@@ -52,7 +52,6 @@ module sic
   logic reset_smp_q;
 
   // STREAM INPUTS
-  logic        stream_ready;
   logic        rx_valid_s0;
   logic [23:0] rx_data_s0;
   logic        tx_valid_s0;
@@ -153,6 +152,7 @@ module sic
   logic [31:0]        rx_power;
   logic [31:0]        out_drops;
   logic               drop_flag;
+  logic               error_out_tvalid;
 
   // RESET SYNCHRONIZERS
   sic_reset_sync u_reset_smp (
@@ -172,23 +172,20 @@ module sic
   end
 
   // STREAM READY
-  // The ready flop leaves reset together with the units' own reset stages,
-  // so the first beat that it accepts meets running logic.
-  always_ff @(posedge clk_smp) begin
-    stream_ready <= ~reset_smp;
-  end
-
-  assign rx_tready = stream_ready;
-  assign tx_tready = stream_ready;
+  // Ready follows the synchronized reset directly, so it falls two edges into
+  // a reset and rises two edges after it. The input registers leave reset
+  // with it, and the units one edge later, in time for the first beat.
+  assign rx_tready = ~reset_smp;
+  assign tx_tready = ~reset_smp;
 
   // INPUT REGISTERS
   always_ff @(posedge clk_smp) begin
-    if (reset_smp_q) begin
+    if (reset_smp) begin
       rx_valid_s0 <= 1'b0;
       tx_valid_s0 <= 1'b0;
     end else begin
-      rx_valid_s0 <= rx_tvalid & stream_ready;
-      tx_valid_s0 <= tx_tvalid & stream_ready;
+      rx_valid_s0 <= rx_tvalid;
+      tx_valid_s0 <= tx_tvalid;
     end
   end
 
@@ -437,7 +434,7 @@ module sic
     .replica_i       (replica_i),
     .replica_q       (replica_q),
     .out_tdata       (out_tdata),
-    .out_tvalid      (out_tvalid),
+    .out_tvalid      (error_out_tvalid),
     .out_tready      (out_tready),
     .tap_update      (tap_update),
     .tap_zero_i      (tap_zero_i),
@@ -509,6 +506,11 @@ module sic
     .frequency       (frequency),
     .freq_est        (freq_est)
   );
+
+  // OUTPUT VALID
+  // The output unit enters reset one edge after the synchronizer, so the
+  // synchronized reset masks the valid for that edge.
+  assign out_tvalid = error_out_tvalid & ~reset_smp;
 
   // PASS-THROUGH BUS
   sic_pass u_pass (

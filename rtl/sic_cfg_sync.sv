@@ -216,7 +216,7 @@ module sic_cfg_sync (
       await_snapshot_landing <= 1'b0;
     end else begin
       if (bundle_launch) begin
-        write_in_flight <= send_needed;
+        write_in_flight <= send_needed | config_needed_cfg;
       end else if (bundle_done) begin
         write_in_flight <= 1'b0;
       end
@@ -235,7 +235,9 @@ module sic_cfg_sync (
     end
   end
 
-  assign busy = send_needed | write_in_flight | await_snapshot_request | await_snapshot_landing;
+  // A resend after a clk_smp reset counts as a write, so that BUSY stays 1
+  // until the registers are back in clk_smp and a snapshot shows them.
+  assign busy = send_needed | config_needed_cfg | write_in_flight | await_snapshot_request | await_snapshot_landing;
 
   // SNAPSHOT REQUEST
   assign status_launch = ~reset_cfg_q & ~status_request & ~status_acknowledge_cfg;
