@@ -28,12 +28,6 @@ reason = "the chains are stitched after placement, and both scan controls are 0 
 
 # RESETS
 [[crossing]]
-scheme = "other"
-from = ["rst_smp_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in scan shift the scan enable shuts the data input of each reset synchronizer's first stage, so the pins reach no register"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_cfg_n"]
 modes = ["func"]
@@ -42,20 +36,20 @@ reason = "asynchronous pins; each reaches only the first stage of its own reset 
 # CONTROL BUNDLE AND STATUS SNAPSHOT
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.bundle_request", "u_cfg_sync.status_request"]
+from = ["u_cfg_sync.bundle_request*", "u_cfg_sync.status_request*"]
 reason = "request levels of the bundle and snapshot handshakes, each through a two-flop synchronizer into clk_smp"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.bundle_acknowledge", "u_cfg_sync.status_acknowledge", "config_needed"]
+from = ["u_cfg_sync.bundle_acknowledge*", "u_cfg_sync.status_acknowledge*", "config_needed*"]
 reason = "acknowledge levels of both handshakes and the configuration request after a clk_smp reset, each through a two-flop synchronizer into clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.bundle_cfg"]
+from = ["u_cfg_sync.bundle_cfg*"]
 reason = "held control bundle; clk_smp loads it only when u_bundle_request_sync shows a new request, and clk_cfg keeps it unchanged until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.status_smp"]
+from = ["u_cfg_sync.status_smp*"]
 reason = "held status snapshot; clk_cfg loads it only when u_status_acknowledge_sync shows the acknowledge, and clk_smp keeps it unchanged until the request falls"
