@@ -9,6 +9,7 @@ CORNERS = ("SS", "TT", "FF")
 THRESHOLDS = ("RVT", "LVT")
 GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 MACRO = "fakeram_256x64"
+FILL_CELLS = ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
 
 # Flops without a scan twin, negative-edge flops and latches. The scan swap
 # maps DFFHQN to SDFH after the floorplan, so synthesis may use DFFHQN only.
@@ -125,7 +126,7 @@ def main():
         f"set kit_rcx_rules {rcx}\n"
         "set kit_site asap7sc7p5t\n"
         "set kit_tap_cell TAPCELL_ASAP7_75t_R\n"
-        "set kit_fill_cells [list FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R]\n"
+        f"set kit_fill_cells [list {' '.join(f'{cell}_ASAP7_75t_{tag}' for tag in ('R', 'L') for cell in FILL_CELLS)}]\n"
     )
     print(f"make_kit: {sum(len(files) for files in libraries.values()) + 1} Liberty files, {len(cell_lefs) + 2} LEF files in {out}")
 
