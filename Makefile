@@ -6,7 +6,7 @@ FLOW := build/flow
 SIGNOFF_CONFIG ?= signoff/sic.toml
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all kit synth floorplan place early picture check-floorplan clean-flow FORCE
+.PHONY: all kit synth floorplan place cts route early picture check-floorplan clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -39,14 +39,19 @@ $(FLOW)/synth/sic.v: $(KIT)/kit.mk $(FLOW)/stamps/synth
 	$(call timed,$(SYNTHESIZE) $(KIT)/kit.tcl constraints/func.sdc $@ $(FLOW)/synth $(THREADS) $(RTL),synth)
 
 # LAYOUT STAGES
-LAYOUT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=$(THREADS) FLOW_CORNERS=SS \
+LAYOUT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=$(THREADS) \
 	FLOW_NETLIST=$(FLOW)/synth/sic.v FLOW_REPORTS=$(FLOW)/reports
+
+# Hold is repaired from the clock tree on, at the fast corner too. Once the
+# tree stands, the constraints count port budgets from its mean arrival.
+BOTH_CORNERS = FLOW_CORNERS="SS FF"
+TREE_BUILT = FLOW_CORNERS="SS FF" FLOW_TREE_BUILT=1
 
 define layout_stage
 STAMP_$(1) = $(3) flow/setup.tcl $(4) $(KIT)/kit.mk $(2)
 $(FLOW)/stamps/$(1): $(2)
 $(FLOW)/$(1).odb: $(2) $(FLOW)/stamps/$(1)
-	$$(call timed,$(LAYOUT_ENV) FLOW_SDC=$(5) FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ $$(PLACE_AND_ROUTE) $(3),$(1))
+	$$(call timed,$(LAYOUT_ENV) $(if $(6),$(6),FLOW_CORNERS=SS) FLOW_SDC=$(5) FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ $$(PLACE_AND_ROUTE) $(3),$(1))
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(FLOW)/synth/sic.v,flow/floorplan.tcl,constraints/func.sdc,constraints/func.sdc))
@@ -56,9 +61,13 @@ $(eval $(call layout_stage,4_taps,$(FLOW)/3_pins.odb,flow/taps.tcl,constraints/f
 $(eval $(call layout_stage,5_grid,$(FLOW)/4_taps.odb,flow/grid.tcl,constraints/func.sdc,constraints/func.sdc))
 $(eval $(call layout_stage,6_scan,$(FLOW)/5_grid.odb,scripts/scan_swap.tcl,,))
 $(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,constraints/func.sdc scripts/scan_stitch.tcl,constraints/func.sdc))
+$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/cts.tcl,constraints/func.sdc,constraints/func.sdc,$(BOTH_CORNERS)))
+$(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
 
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
+cts: $(FLOW)/8_cts.odb
+route: $(FLOW)/9_route.odb
 
 # The placed DEF comes with the placed database.
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb

@@ -26,6 +26,7 @@ if {$::env(FLOW_INPUT) ne "" && [file extension $::env(FLOW_INPUT)] eq ".odb"} {
 # The scan swap remakes flops, so it runs without constraints.
 if {$::env(FLOW_SDC) ne ""} {
     set scan_controls_free 1
+    set clock_tree_built [expr {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)}]
     read_sdc $::env(FLOW_SDC)
 }
 source $kit_rc
