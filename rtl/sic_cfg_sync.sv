@@ -63,7 +63,8 @@ module sic_cfg_sync (
   input  logic [31:0] tap_value
 );
 
-  // Bundle: actions {flag_clear, tap_clear, reload} in bits 2:0 above 84 field bits.
+  // BUNDLE LAYOUT
+  // The three action flags sit above the 84 field bits.
   localparam int BUNDLE_BITS = 87;
   localparam int STATUS_BITS = 181;
   localparam int RELOAD_BIT = 84;
@@ -157,10 +158,12 @@ module sic_cfg_sync (
   );
 
   // BUNDLE LAUNCH
-  // The request rises only after the previous acknowledge has fallen, so a
-  // clk_cfg reset in mid-handshake still ends the handshake cleanly. A
-  // stale config_needed_cfg cannot start a second resend, because the level
-  // falls in clk_smp before the acknowledge that it must wait for rises.
+  // The request rises only after the previous acknowledge has fallen. A
+  // request cut short by a clk_cfg reset may still be taken, but clk_smp then
+  // drops its acknowledge within four of its own cycles, before the reset lets
+  // clk_cfg launch again. This needs clk_smp to run more than four times as
+  // fast as clk_cfg. For the same reason config_needed_cfg has fallen before
+  // the resend's handshake ends, so one clk_smp reset gives one resend.
   assign bundle_idle = ~bundle_request & ~bundle_acknowledge_cfg;
   assign bundle_launch = ~reset_cfg_q & bundle_idle & (send_needed | config_needed_cfg);
   assign bundle_done = bundle_request & bundle_acknowledge_cfg;
