@@ -74,6 +74,9 @@ sampled while ``cfg_ack`` is high is not taken, so after ``cfg_ack`` the master 
 - Addresses are byte addresses of 32-bit registers. An address that is not a multiple of 4 or not in
   the map reads 0, and a write to it is acknowledged and ignored.
 - Bits not listed read 0 and ignore writes.
+- A reset takes effect within three cycles of its own clock after its pin falls, because it passes
+  a two-flop synchronizer and one register stage per unit. A request taken in those cycles
+  completes normally.
 - During a ``clk_cfg`` reset no request is taken and ``cfg_ack`` is 0. A request held across the end
   of the reset is taken once the reset has passed its synchronizer.
 - Accesses complete during a ``clk_smp`` reset. Writes are held and sent when it ends. Reads of
@@ -96,7 +99,7 @@ address  name            access  reset        fields
 0x18     ``TAP_SEL``     rw      0x0          [4:0] tap shown in ``TAP_VALUE``
 0x20     ``STATUS``      r, w1c  see below    [0] SMP_RESET, [1] BUSY, [2] CLAMP (sticky),
                                               [3] DROP (sticky), [12:8] N_TAPS
-0x24     ``DELAY_EST``   r       0x0          [26:0] ``D``, in 1/4096 sample
+0x24     ``DELAY_EST``   r       0x400000     [26:0] ``D``, in 1/4096 sample
 0x28     ``FREQ_EST``    r       0x0          [23:0] ``FREQ_INIT + (I >>> 16)``, signed
 0x2C     ``ERR_POWER``   r       0x0          [31:0] error power, 256 times the mean
 0x30     ``RX_POWER``    r       0x0          [31:0] receive power, 256 times the mean
@@ -120,6 +123,9 @@ Field effects
   first snapshot arrives, ``BUSY`` = 1 until the reset values are taken, and ``N_TAPS``.
 - ``BUSY`` is 1 from a write until the bundle has been taken by ``clk_smp`` and a fresh snapshot has
   reached ``clk_cfg``. A read after ``BUSY`` has fallen returns values that include the write.
+  ``BUSY`` is also 1 during the resend after a ``clk_smp`` reset.
+- ``DELAY_EST`` resets to the reset value of ``COARSE`` (1,024 samples), which the read side uses
+  until the first restart.
 
 Where requests meet
 -------------------

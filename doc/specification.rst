@@ -318,8 +318,10 @@ registers and goes with the next bundle.
 A ``clk_smp`` reset clears pointers, taps, loops, valid flags, the output FIFO, counters and sticky
 flags. ``rx_tready`` and ``tx_tready`` are low and ``out_tvalid`` is low until it ends. Register
 accesses complete during it. The reset also sets a request level in ``clk_smp`` that stays set until
-a bundle is taken. It reaches ``clk_cfg`` through a synchronizer and starts the resend, so a reset
-shorter than a ``clk_cfg`` cycle is never missed. The same level, synchronized, is
+a bundle that carries the reload flag is taken. It reaches ``clk_cfg`` through a synchronizer and
+starts the resend, so a reset shorter than a ``clk_cfg`` cycle is never missed. A bundle that was
+launched before ``clk_cfg`` saw the level carries no reload and leaves the level set, so the restart
+never runs on the reset value of ``COARSE`` by mistake. The same level, synchronized, is
 ``STATUS.SMP_RESET``. Until the bundle arrives, ``clk_smp`` works with the reset values of the
 registers, which pass ``rx`` through.
 
@@ -329,6 +331,11 @@ registers, which pass ``rx`` through.
 A ``clk_cfg`` reset returns the registers to their reset values and sends them to ``clk_smp`` with
 the reload flag, so the block passes ``rx`` through until it is configured again. ``cfg_ack`` stays
 low during it, and a request is taken only after it ends.
+
+The acknowledge of a handshake is not reset. If ``clk_cfg`` resets while a bundle is in flight, the
+old request must fall and the acknowledge follow before the new request rises. This holds because
+``clk_smp`` runs more than four times as fast as ``clk_cfg`` in the functional mode. In the shift
+mode both run at 10 ns and the handshakes carry no function.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
