@@ -136,7 +136,7 @@ module sic_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 40) $display("ERROR %0t ns: %s", $realtime, message);
+    if (errors <= 40) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
   function automatic string iq(input logic [23:0] value);
@@ -216,6 +216,7 @@ module sic_tb;
   int stall_percent = 0;
   int drops_allowed = 0;
   int drops_seen = 0;
+  int drops_total = 0;
   int random_beats_left = 0;
   int random_index = 0;
   bit checks_armed = 1'b0;
@@ -285,6 +286,7 @@ module sic_tb;
       end
       for (int i = 0; i <= skip; i++) begin
         drops_seen++;
+        drops_total++;
         drops_allowed--;
         $display("dropped beat %0d (%s) at cycle %0d", beat.index, iq(beat.kind == KIND_RX ? beat.rx : beat.expected), smp_cycle);
         beat = pending.pop_front();
@@ -1144,7 +1146,7 @@ module sic_tb;
   // RUN
   task automatic finish_run();
     $display("FIGURE cycles %0d", smp_cycle);
-    $display("%0d beats in, %0d beats out, %0d mismatching, %0d dropped", beats_in, beats_out, mismatches, drops_seen);
+    $display("%0d beats in, %0d beats out, %0d mismatching, %0d dropped", beats_in, beats_out, mismatches, drops_total);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
