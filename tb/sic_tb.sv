@@ -28,6 +28,7 @@ module sic_tb;
   localparam logic [31:0] STATUS_DROP = 32'h8;
   localparam logic [31:0] STATUS_IDLE = 32'(N_TAPS) << 8;
 
+  localparam logic [31:0] DELAY_EST_RESET = 32'h0;
   localparam logic [31:0] D_MIN = 32'd262144;
   localparam logic [31:0] D_MAX = 32'd133955584;
 
@@ -153,6 +154,7 @@ module sic_tb;
   int expect_count;
   int final_count;
   int stim_valid_count;
+  int stim_origin;
   bit stim_all_ready;
 
   task automatic load_case(input string name);
@@ -178,7 +180,9 @@ module sic_tb;
 
     stim_valid_count = 0;
     stim_all_ready = 1'b1;
+    stim_origin = 0;
     for (int line = 1; line <= stim_count; line++) begin
+      if (stim_mem[line][41] && stim_origin == 0) stim_origin = line;
       if (stim_mem[line][41]) stim_valid_count++;
       if (!stim_mem[line][42]) stim_all_ready = 1'b0;
     end
@@ -194,6 +198,7 @@ module sic_tb;
     logic [23:0] rx;
     logic [1:0] kind;
     logic [31:0] index;
+    logic [31:0] sample;
     logic [31:0] cycle;
   } beat_t;
 
@@ -224,7 +229,6 @@ module sic_tb;
   int smp_low_run = 0;
   int smp_since_release = 1000;
   bit smp_was_low = 1'b0;
-  int ready_low_after_release = 0;
   int first_ready_cycle = 0;
   bit offer_at_release = 1'b0;
   bit latency_fixed_check = 1'b0;
@@ -237,11 +241,9 @@ module sic_tb;
   bit window_open = 1'b0;
   bit window_broken = 1'b0;
   logic [31:0] rx_power_model = '0;
-  int refused_beats = 0;
   logic [191:0] pass_previous = '0;
   logic [191:0] pass_older = '0;
   int pass_fill = 0;
-  logic [23:0] mismatch_first_expected;
 
   function automatic logic [31:0] power_step(input logic [31:0] power, input logic [23:0] sample);
     logic signed [11:0] in_phase;
@@ -288,14 +290,15 @@ module sic_tb;
         drops_seen++;
         drops_total++;
         drops_allowed--;
-        $display("dropped beat %0d (%s) at cycle %0d", beat.index, iq(beat.kind == KIND_RX ? beat.rx : beat.expected), smp_cycle);
+        $display("dropped beat %0d (index n = %0d, %s) at cycle %0d", beat.index, beat.sample, iq(beat.kind == KIND_RX ? beat.rx : beat.expected),
+                 smp_cycle);
         beat = pending.pop_front();
       end
     end
     if (!beat_matches(beat, value)) begin
       mismatches++;
-      fail($sformatf("beat %0d at cycle %0d: expected %s, got %s, receive sample %s, kind %0d",
-                     beat.index, smp_cycle, iq(beat.expected), iq(value), iq(beat.rx), beat.kind));
+      fail($sformatf("beat %0d (index n = %0d) at cycle %0d: expected %s, got %s, receive sample %s, kind %0d",
+                     beat.index, beat.sample, smp_cycle, iq(beat.expected), iq(value), iq(beat.rx), beat.kind));
     end
 
     // Once an output shows the receive sample in a change to pass-through, every later one must too.
@@ -408,7 +411,6 @@ module sic_tb;
 
     accepted = rx_tvalid && rx_tready === 1'b1;
     if (rx_tvalid && rx_tready !== 1'b1) begin
-      refused_beats++;
       if (source == SOURCE_CASE && rst_smp_n === 1'b1 && smp_since_release > 8)
         fail($sformatf("case beat at line %0d refused with rx_tready %b", stim_line, rx_tready));
     end
@@ -420,18 +422,21 @@ module sic_tb;
       if (source == SOURCE_CASE) begin
         beat.expected = expect_mem[expect_next];
         beat.kind = (expect_next <= expect_count) ? case_kind : KIND_ANY;
-        beat.index = 32'(expect_next);
+        beat.index = 32'(expect_next - 1);
+        beat.sample = 32'(stim_line - stim_origin);
         expect_next++;
       end else if (source == SOURCE_RANDOM) begin
         beat.expected = rx_tdata;
         beat.kind = random_kind;
         beat.index = 32'(random_index);
+        beat.sample = 32'(random_index);
         random_index++;
         random_beats_left--;
       end else begin
         beat.expected = rx_tdata;
         beat.kind = KIND_RX;
         beat.index = 32'hFFFFFFFF;
+        beat.sample = 32'hFFFFFFFF;
         fail($sformatf("beat accepted %0d cycles after the clk_smp reset ended", smp_since_release));
       end
       pending.push_back(beat);
@@ -462,10 +467,8 @@ module sic_tb;
   int cfg_since_release = 1000;
   bit cfg_armed = 1'b0;
   bit cfg_held = 1'b0;
-  longint unsigned cfg_cycle = 0;
 
   always @(negedge clk_cfg) begin
-    cfg_cycle++;
     if (rst_cfg_n === 1'b0) begin
       cfg_low_run++;
       cfg_since_release = 0;
@@ -611,13 +614,13 @@ module sic_tb;
     return value;
   endfunction
 
-  task automatic start_case(input logic [1:0] kind = KIND_CASE, input bit from_stim_ready = 1'b1);
+  task automatic start_case();
     @(posedge clk_smp);
     stim_line = 1;
     expect_next = 1;
-    case_kind = kind;
+    case_kind = KIND_CASE;
     case_done = 1'b0;
-    ready_mode = from_stim_ready ? READY_CASE : READY_HIGH;
+    ready_mode = READY_CASE;
     source = SOURCE_CASE;
   endtask
 
@@ -690,14 +693,23 @@ module sic_tb;
       wait_idle("TAP_SEL");
       cfg_expect(ADDR_TAP_VALUE, tap_second_value, "TAP_VALUE after BUSY fell");
       $display("%s: TAP_VALUE follows TAP_SEL (tap %0d, then tap %0d)", what, tap_first, tap_second);
+
+      // Tap clear with the adaptation off
+      cfg_write(ADDR_CTRL, 32'h10);
+      wait_idle("TAP_CLEAR");
+      cfg_expect(ADDR_TAP_VALUE, 32'h0, "TAP_VALUE after a tap clear");
+      cfg_write(ADDR_TAP_SEL, 32'(tap_first));
+      wait_idle("TAP_SEL");
+      cfg_expect(ADDR_TAP_VALUE, 32'h0, "TAP_VALUE after a tap clear");
+      cfg_expect(ADDR_CTRL, 32'h0, "CTRL after a tap clear");
     end
   endtask
 
-  task automatic run_case(input string name, input bit with_reset = 1'b1);
+  task automatic run_case(input string name);
     load_case(name);
     latency_fixed_check = stim_all_ready;
     latency_reference = -1;
-    if (with_reset) reset_both();
+    reset_both();
     apply_writes();
     wait_idle("case writes");
     start_case();
@@ -800,7 +812,7 @@ module sic_tb;
     // Reset values
     foreach (rw_address[i]) cfg_expect(rw_address[i], rw_reset[i], "reset value");
     cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after reset");
-    cfg_expect(ADDR_DELAY_EST, 32'h0, "DELAY_EST after reset");
+    cfg_expect(ADDR_DELAY_EST, DELAY_EST_RESET, "DELAY_EST after reset");
     cfg_expect(ADDR_FREQ_EST, 32'h0, "FREQ_EST after reset");
     cfg_expect(ADDR_ERR_POWER, 32'h0, "ERR_POWER after reset");
     cfg_expect(ADDR_RX_POWER, 32'h0, "RX_POWER after reset");
@@ -814,7 +826,7 @@ module sic_tb;
     wait_idle("ignored writes");
     foreach (rw_address[i]) cfg_expect(rw_address[i], rw_reset[i], "after ignored writes");
     cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after ignored writes");
-    cfg_expect(ADDR_DELAY_EST, 32'h0, "DELAY_EST after ignored writes");
+    cfg_expect(ADDR_DELAY_EST, DELAY_EST_RESET, "DELAY_EST after ignored writes");
     cfg_expect(ADDR_FREQ_EST, 32'h0, "FREQ_EST after ignored writes");
 
     // Read and write, back to back
@@ -860,6 +872,15 @@ module sic_tb;
     cfg_expect(ADDR_STATUS, STATUS_IDLE, "CLAMP cleared by writing one to DROP");
     check_coarse(32'h7FFF, D_MAX, 1'b1);
     cfg_write(ADDR_STATUS, STATUS_CLAMP);
+
+    // Two COARSE writes while a bundle is in flight give one restart with the later value
+    cfg_write(ADDR_COARSE, 32'd3000, 1'b1);
+    cfg_write(ADDR_COARSE, 32'd777);
+    wait_idle("two COARSE writes");
+    random_traffic(1, 100, 0);
+    wait_ns(1000.0);
+    cfg_expect(ADDR_DELAY_EST, 32'd777 * 4096, "DELAY_EST after two COARSE writes");
+    cfg_expect(ADDR_COARSE, 32'd777, "COARSE after two writes");
 
     // Initial frequency and measurements, with the taps at zero
     cfg_write(ADDR_FREQ_INIT, 32'h00A5C3E1);
@@ -1021,7 +1042,6 @@ module sic_tb;
   endtask
 
   task automatic test_reset_smp();
-    int extra;
     load_case(case_name);
     reset_both();
     apply_writes(1'b1);
@@ -1146,11 +1166,13 @@ module sic_tb;
   // RUN
   task automatic finish_run();
     $display("FIGURE cycles %0d", smp_cycle);
-    $display("%0d beats in, %0d beats out, %0d mismatching, %0d dropped", beats_in, beats_out, mismatches, drops_total);
+    $display("%0d beats in, %0d beats out, %0d mismatching, %0d dropped, shortest latency %0d cycles", beats_in, beats_out, mismatches, drops_total,
+             latency_min);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
     end
     $finish;
   endtask
