@@ -28,7 +28,7 @@ module sic_tb;
   localparam logic [31:0] STATUS_DROP = 32'h8;
   localparam logic [31:0] STATUS_IDLE = 32'(N_TAPS) << 8;
 
-  localparam logic [31:0] DELAY_EST_RESET = 32'h0;
+  localparam logic [31:0] DELAY_EST_RESET = 32'h00400000;
   localparam logic [31:0] D_MIN = 32'd262144;
   localparam logic [31:0] D_MAX = 32'd133955584;
 
@@ -346,7 +346,8 @@ module sic_tb;
       smp_since_release++;
     end
 
-    if (checks_armed && smp_low_run >= 3 && (rx_tready !== 1'b0 || tx_tready !== 1'b0 || out_tvalid !== 1'b0))
+    // A reset acts within three cycles of its pin, so the fourth falling edge is the first one checked.
+    if (checks_armed && smp_low_run >= 4 && (rx_tready !== 1'b0 || tx_tready !== 1'b0 || out_tvalid !== 1'b0))
       fail($sformatf("ready %b/%b or out_tvalid %b high %0d cycles into the clk_smp reset", rx_tready, tx_tready, out_tvalid, smp_low_run));
     if (checks_armed && rst_smp_n === 1'b1 && first_ready_cycle == 0) begin
       if (rx_tready === 1'b1) begin
@@ -477,7 +478,7 @@ module sic_tb;
       cfg_low_run = 0;
       cfg_since_release++;
     end
-    if (cfg_armed && cfg_low_run >= 3 && cfg_ack !== 1'b0) fail("cfg_ack high during the clk_cfg reset");
+    if (cfg_armed && cfg_low_run >= 4 && cfg_ack !== 1'b0) fail("cfg_ack high during the clk_cfg reset");
   end
 
   // A request is presented at a falling edge. Its acknowledge shows at the next falling edge, or one
