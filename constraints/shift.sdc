@@ -1,6 +1,4 @@
 # CLOCKS
-# Both domains shift at 100 MHz. Every path between them then has a full shift
-# cycle, so the crossings need no exception in this mode.
 create_clock -name clk_smp -period 10000 [get_ports clk_smp]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -54,8 +52,17 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
-# RESETS
-# The raw resets reach only their synchronizers' first stages, whose data
-# input the scan enable shuts in this mode; they stay asynchronous.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}] -to [get_pins -hierarchical *meta_stage*/D]
-set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}] -to [get_pins -hierarchical *meta_stage*/D]
+# CROSSINGS
+# The scan enable shuts the data input of every flop, so the functional
+# crossings carry nothing in this mode, but their data pins are still checked.
+# They keep the bounds of the functional mode, and no hold check, since the
+# two trees' latencies differ and the data input is not selected.
+set first_stages [get_pins -hierarchical *meta_stage*/D]
+set bundle_captures [get_pins -hierarchical u_cfg_sync.bundle_smp*/D]
+set snapshot_captures [get_pins -hierarchical u_cfg_sync.status_cfg*/D]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}] -to $first_stages
+set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}] -to $first_stages
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [concat $first_stages $bundle_captures]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_smp] -to [concat $first_stages $snapshot_captures]
+set_false_path -hold -from [get_clocks clk_cfg] -to [concat $first_stages $bundle_captures]
+set_false_path -hold -from [get_clocks clk_smp] -to [concat $first_stages $snapshot_captures]

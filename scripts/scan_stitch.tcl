@@ -41,6 +41,20 @@ proc chains {flops count} {
     return $result
 }
 
+# Each chain meets its ports through a buffer of its own, placed at the pin
+# and legalized with the rest.
+proc port_buffer {block name index} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer_$index"]
+    set pin [[$block findBTerm "$name\[$index\]"] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc port_net {block name} {
     set term [$block findBTerm $name]
     set net [$term getNet]
@@ -59,7 +73,10 @@ proc stitch {block flops index} {
     if {[string match *meta_stage* [$end getName]]} {
         set flops [lreplace $flops end-1 end $end [lindex $flops end-1]]
     }
-    set previous [port_net $block "scan_in\[$index\]"]
+    set buffer [port_buffer $block scan_in $index]
+    [$buffer findITerm A] connect [port_net $block "scan_in\[$index\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm Y] connect $previous
     foreach flop $flops {
         set input [$flop findITerm SI]
         if {[$input getNet] ne "NULL"} { $input disconnect }
@@ -70,13 +87,27 @@ proc stitch {block flops index} {
             [$flop findITerm QN] connect $previous
         }
     }
+    set buffer [port_buffer $block scan_out $index]
+    [$buffer findITerm A] connect $previous
     set out [$block findBTerm "scan_out\[$index\]"]
     set tied [$out getNet]
     $out disconnect
-    $out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
-        foreach term [$tied getITerms] { odb::dbInst_destroy [$term getInst] }
+    set port_side [odb::dbNet_create $block "scan_out_buffered_$index"]
+    $out connect $port_side
+    [$buffer findITerm Y] connect $port_side
+    # What drove the tied-off port is left without a load: remove it back to
+    # its tie cell.
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+        set driver [lindex [$tied getITerms] 0]
+        set next "NULL"
+        if {$driver ne "" && [$driver isOutputSignal]} {
+            set cell [$driver getInst]
+            set input [$cell findITerm A]
+            if {$input ne "NULL"} { set next [$input getNet] }
+            odb::dbInst_destroy $cell
+        }
         odb::dbNet_destroy $tied
+        set tied $next
     }
     return [llength $flops]
 }
