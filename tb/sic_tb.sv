@@ -695,6 +695,22 @@ module sic_tb;
       cfg_expect(ADDR_TAP_VALUE, tap_second_value, "TAP_VALUE after BUSY fell");
       $display("%s: TAP_VALUE follows TAP_SEL (tap %0d, then tap %0d)", what, tap_first, tap_second);
 
+      // Restart with DLL steps in flight. TAP_SEL starts a bundle, so CTRL and COARSE travel together
+      // in the next one. Steps of indices before the origin must not move the loaded delay.
+      cfg_read(ADDR_CTRL, data);
+      if (data[2]) begin
+        start_random(600, 100, 100, KIND_ANY);
+        smp_cycles(200);
+        cfg_write(ADDR_TAP_SEL, 32'(tap_second), 1'b1);
+        cfg_write(ADDR_CTRL, data & 32'h1, 1'b1);
+        cfg_write(ADDR_COARSE, 32'd2000);
+        finish_random();
+        wait_idle("restart with DLL steps in flight");
+        wait_ns(1000.0);
+        cfg_expect(ADDR_DELAY_EST, 32'd2000 * 4096, "DELAY_EST after a restart with DLL steps in flight");
+        $display("%s: restart with DLL steps in flight checked", what);
+      end
+
       // Tap clear with the adaptation off
       cfg_write(ADDR_CTRL, 32'h10);
       wait_idle("TAP_CLEAR");
@@ -920,6 +936,10 @@ module sic_tb;
     logic [31:0] data;
     reset_both();
     wait_idle("reset values");
+
+    // The flag clear acts once, so the drop below must still show.
+    cfg_write(ADDR_STATUS, STATUS_CLAMP | STATUS_DROP);
+    wait_idle("flag clear");
     smp_cycles(20);
 
     // Eight widely spaced stalls at full rate pass, the ninth drops one beat
@@ -1056,6 +1076,8 @@ module sic_tb;
     cfg_write(ADDR_TAP_SEL, 32'h0);
     wait_idle("parity write");
     reset_smp_round("reset after two more transfers", stim_count / 4, 1'b0, 1'b0);
+    wait_ns(1000.0);
+    cfg_expect(ADDR_DELAY_EST, DELAY_EST_RESET, "DELAY_EST after the clk_smp reset, before a restart");
     start_case();
     drain(case_name);
     check_final(case_name);
