@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
     set target_x [expr {$core_x + $core_width * ($stage eq "first" ? 1 : 2) / 3}]
     set row_y [expr {[$core yMin] + int(($centre - 24 * $height - [$core yMin]) / $height) * $height}]
     set y [expr {$row_y + ($index / 2) * $height}]
-    set site [expr {[[[dict get $rows $y] getSite] getWidth]}]
+    set site [[[dict get $rows $y] getSite] getWidth]
     set x [expr {$target_x + ($index % 2) * $width}]
     set x [expr {$core_x + (($x - $core_x) / $site) * $site}]
     set x [free_x $y $x $width]
