@@ -49,14 +49,13 @@
   "bench": {
     "top": "sic_tb",
     "files": [
-      "tb/models/fakeram_256x64.sv",
       "tb/sic_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=converge",
