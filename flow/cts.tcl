@@ -19,13 +19,16 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# The sign-off holds clock pins to 60 ps of slew at the typical corner; the
+# tree aims at 45 ps at the slow one to leave room for the routed wires.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -root_buf BUFx12f_ASAP7_75t_R -max_skew 30
+    -root_buf BUFx12f_ASAP7_75t_R -max_skew 30 -max_sink_slew 45
 
-# Each macro takes the clock from the nearest buffer that drives registers of
-# the tree, so it is clocked with the bank registers beside it. Only buffers
-# that reach the clock port through buffers alone qualify: a leaf behind a clock
-# gate would stop the macro's clock with the gate.
+# Each macro gets a clock buffer of its own beside its clock pin, fed from the
+# same net as the nearest leaf buffer of the register tree, so the macro is
+# clocked with the bank registers around it. Only leaves that reach the clock
+# port through buffers alone qualify: a leaf behind a clock gate would stop the
+# macro's clock with the gate.
 proc ungated {net port} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}] }
@@ -46,22 +49,34 @@ foreach inst [$block getInsts] {
     foreach term [$net getITerms] {
         if {[[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]} { incr sinks }
     }
-    if {$sinks} { lappend leaves [list {*}[$inst getLocation] $net] }
+    if {$sinks} { lappend leaves [list {*}[$inst getLocation] [[$inst findITerm A] getNet]] }
 }
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
 foreach entry $macros {
     lassign $entry inst original
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    set best ""
+    set parent $original
     set distance Inf
     foreach leaf $leaves {
         lassign $leaf leaf_x leaf_y net
         set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$span < $distance} { set distance $span; set best $net }
+        if {$span < $distance} { set distance $span; set parent $net }
     }
-    if {$best eq ""} { set best $original }
-    [$inst findITerm clk] connect $best
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, $x))}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    incr index
 }
-puts "cts: [llength $macros] macro clock pins on [llength $leaves] register leaves"
+detailed_placement
+puts "cts: $index macro clock buffers beside [llength $leaves] register leaves"
 
 # TIMING REPAIR
 # The port budgets follow the tree's mean arrival, so the constraints are read
