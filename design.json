@@ -67,7 +67,8 @@
       "+test=reset_cfg",
       "+test=registers",
       "+test=stalls",
-      "+test=fade"
+      "+test=fade",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

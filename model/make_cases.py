@@ -82,7 +82,7 @@ def tap_magnitudes(taps):
 
 class Case:
     def __init__(self, name, registers, stimulus, echo=None, extra_writes=(), final_taps=FINAL_TAPS,
-                 keep_powers=True, note=""):
+                 keep_powers=True, note="", restart=None, tail=4000):
         self.name = name
         self.registers = registers
         self.stimulus = stimulus
@@ -93,7 +93,7 @@ class Case:
         self.note = note
         self.checks = []
         self.figures = {}
-        self.result = run(registers, stimulus, N_TAPS, trace=True)
+        self.result = run(registers, stimulus, N_TAPS, tail=tail, trace=True, restart=restart)
         self.origin = stimulus.origin
         self.stream = self.result.length_stream
         self.drops = self.latency_invariant_drops()
@@ -423,6 +423,90 @@ def case_fade():
     return case
 
 
+def case_banks():
+    """Delay ramps up and down across a multiple of the 128-sample bank cycle, so that reads and writes
+    meet on one bank in every alignment, with mu wrapping both ways."""
+    origin, hold, rise, fall = 1100, 1500, 14000, 7000
+    low, high, end = 1026.3, 1042.6, 1032.2
+    delay = np.concatenate([np.full(origin + hold, low), low + (high - low) * np.arange(rise) / rise,
+                            high + (end - high) * np.arange(fall) / fall])
+    stimulus, echo, _ = scene(25, origin + hold + rise + fall, origin, delay, doppler_word=40)
+    registers = tracking_registers(dll_en=1, dll_tap=15, fll_en=1, fll_prop=10, fll_int=12, coarse=1026)
+    case = Case("banks", registers, stimulus, echo)
+    stream = case.stream
+    read_delays = np.array(case.result.delay_after[:stream]) / 4096
+    lag = float(np.max(np.abs(read_delays[hold:] - delay[origin + hold:origin + stream])))
+    depth_worst = min(suppression(case.result, echo, origin, s, s + 1000) for s in range(hold, stream - 999, 1000))
+    case.figures.update(delay_low=read_delays.min(), delay_high=read_delays.max(), largest_lag=lag,
+                        worst_ramp_db=depth_worst)
+    case.expect(read_delays.min() < 1027 and read_delays.max() >= 1041, "D covers 1027 to 1041")
+    case.expect(lag < 2.5, f"D lags the echo by less than 2.5 samples ({lag:.2f})")
+    case.expect(depth_worst >= 9, f"suppression holds through the ramps (worst {depth_worst:.1f} dB >= 9 dB)")
+    return case
+
+
+class RestartCase:
+    """A COARSE write in mid-stream. The origin lands in a window of candidate lines after the write,
+    because the bundle crosses the clocks, so every candidate has its own expected tail."""
+
+    def __init__(self, name, registers, stimulus, echo, write_line, coarse, candidates):
+        self.name = name
+        self.write_line = write_line
+        self.coarse = coarse
+        self.first_line = write_line
+        self.cases = [Case(name, registers, stimulus, echo, restart=(write_line + offset, coarse), tail=200)
+                      for offset in range(candidates)]
+        plain = Case(name, registers, stimulus, echo, tail=200)
+        first = self.cases[0]
+        self.origin = first.origin
+        self.stimulus = stimulus
+        self.result = first.result
+        self.figures = {}
+        self.checks = []
+        for case in self.cases:
+            self.checks += [check for check in case.checks if not check[0]]
+        self.expect(not self.checks, "every candidate passes the common checks")
+        self.prefix = sum(1 for n in first.result.beat_index if first.origin + n < self.first_line)
+        tails = [tuple(case.result.beats[self.prefix:]) for case in self.cases]
+        self.expect(all(case.result.beats[:self.prefix] == first.result.beats[:self.prefix] for case in self.cases),
+                    "beats before the first candidate agree")
+        self.expect(len(set(tails)) == len(tails), f"all {len(tails)} candidate tails differ")
+        self.expect(tuple(plain.result.beats[self.prefix:]) not in tails, "the restart changes the tail")
+        index = write_line - self.origin
+        after = [suppression(case.result, echo, self.origin, index + 500, index + 1500) for case in self.cases]
+        self.figures.update(prefix_beats=self.prefix, candidates=candidates, worst_after_db=min(after))
+        self.expect(min(after) >= 15, f"suppression 500 beats after the restart {min(after):.1f} dB >= 15 dB")
+
+    def expect(self, condition, text):
+        self.checks.append((bool(condition), text))
+
+    def write(self):
+        first = self.cases[0]
+        first.write()
+        folder = CASES / self.name
+        beats = list(first.result.beats[:self.prefix])
+        finals = []
+        for case in self.cases:
+            beats += case.result.beats[self.prefix:]
+            finals += case.final_entries()
+        tail_length = len(first.result.beats) - self.prefix
+        write_hex(folder / "expect.hex", 24, [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in beats])
+        write_hex(folder / "final.hex", 40, [address << 32 | (data & 0xFFFFFFFF) for address, data in finals])
+        control = [self.write_line + 1, self.coarse, self.first_line + 1, len(self.cases), self.prefix, tail_length,
+                   len(first.final_entries())]
+        write_hex(folder / "restart.hex", 32, control)
+
+
+def case_restart():
+    origin, before, after = 1100, 2500, 1500
+    stimulus, echo, _ = scene(26, origin + before + after, origin, 1030.4, doppler_word=60)
+    registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=10, fll_int=12, coarse=1031)
+    return RestartCase("restart", registers, stimulus, echo, origin + before, 1029, RESTART_CANDIDATES)
+
+
+RESTART_CANDIDATES = 64
+
+
 def write_readme():
     text = """Generated test cases
 ====================
@@ -438,6 +522,18 @@ because a ``clk_cfg`` reset does not clear them and the bench streams the case a
 
 ``expect.hex`` holds every output beat as if none were dropped. In ``stalls`` the ninth single stall
 drops one beat, so the delivered stream is ``expect.hex`` without one beat, and ``OUT_DROPS`` reads 1.
+
+In ``banks`` the delay ramps up and down across a multiple of 128 samples, the cycle of the 32 banks,
+so that reads and writes of the delay line meet on one bank in every alignment.
+
+In ``restart`` the testbench writes ``COARSE`` in mid-stream, once the line given in ``restart.hex``
+has been streamed. The origin of that restart depends on the clock crossing, so the case has one
+candidate origin for each line of a window after the write. ``restart.hex`` holds the line of the
+write, the ``COARSE`` value, the first candidate line, the number of candidates, the number of beats
+before the first candidate line, the number of beats from it on, and the number of final reads per
+candidate (lines counted from 1). ``expect.hex`` holds the common beats and then the later beats of
+each candidate in turn, and ``final.hex`` the final reads of each candidate in turn. Exactly one
+candidate must match.
 """
     (CASES / "README.rst").write_text(text)
 
@@ -456,6 +552,8 @@ def main():
         "registers": case_registers,
         "stalls": case_stalls,
         "fade": case_fade,
+        "banks": case_banks,
+        "restart": case_restart,
     }
     names = sys.argv[1:] or list(builders)
     failures = 0

@@ -117,7 +117,8 @@ class Result:
     trace: dict = field(default_factory=dict)
 
 
-def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
+def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
+    """restart is None or (line, coarse), a second restart whose origin is that line."""
     regs = registers
     n_total = len(stimulus)
     origin = stimulus.origin
@@ -152,6 +153,10 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
         delay = clamp(delay, D_FINE_MIN, D_FINE_MAX)
         clamp_flag = 1
     clamp_index = 0 if clamp_flag else None
+    count_start = 0
+    second_origin = None if restart is None else restart[0] - origin
+    if second_origin is not None and not rx_valid_at(stimulus, restart[0]):
+        raise ValueError("a restart fires only on a receive beat")
     delay_after = [delay] * length
     freq_after = [0] * length
     integrator = 0
@@ -172,8 +177,22 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
     tr = {key: [] for key in ("y", "z", "r", "e", "D", "f", "mu")} if trace else None
 
     for n in range(length):
+        # RESTART
+        # The old count keeps updates that reach r before the origin. Those in flight are judged in the
+        # new count, where they fall before H.
+        if n == second_origin:
+            count_start = n
+            delay = restart[1] << 20
+            if delay < D_FINE_MIN or delay > D_FINE_MAX:
+                delay = clamp(delay, D_FINE_MIN, D_FINE_MAX)
+                clamp_flag = 1
+            theta = 0
+            integrator = 0
+            pending = {m: update for m, update in pending.items() if m + L_A < n}
+        count = n - count_start
+
         # READ POSITION
-        read_delay = (delay_after[n - L_D] if n >= L_D else delay) >> FINE_BITS
+        read_delay = (delay_after[n - L_D] if count >= L_D else delay) >> FINE_BITS
         position = (n + c) * 4096 - read_delay
         k = position >> 12
         mu = position & 4095
@@ -189,7 +208,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
         zq = sat((y_i * sin_value + y_q * cos_value + 1024) >> 11, 12)
         z_i[zbase + n] = zi
         z_q[zbase + n] = zq
-        if n >= L_F:
+        if count >= L_F:
             freq = (regs.freq_init + (freq_after[n - L_F] >> FLL_FRACTION)) & MASK24
         else:
             freq = regs.freq_init & MASK24
@@ -198,7 +217,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
         # REPLICA
         sum_i = 0
         sum_q = 0
-        for tap in range(n_taps):
+        for tap in range(min(n_taps, count + 1)):
             zi_k = z_i[zbase + n - tap]
             zq_k = z_q[zbase + n - tap]
             sum_i += a_i[tap] * zi_k - a_q[tap] * zq_k
@@ -218,7 +237,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
             beat_index.append(n)
             err_power = (err_power - (err_power >> 8) + e_i * e_i + e_q * e_q) & MASK32
             rx_power = (rx_power - (rx_power >> 8) + rx_i[n] * rx_i[n] + rx_q[n] * rx_q[n]) & MASK32
-        updating = valid and n >= h_first
+        updating = valid and count >= h_first
         s_i, exp_i = quantize(e_i)
         s_q, exp_q = quantize(e_q)
 
@@ -246,14 +265,14 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
             u_q = (a_i[c] * g_q + a_q[c] * g_i) >> 12
             xi = s_i * u_i * (1 << exp_i) + s_q * u_q * (1 << exp_q)
             delta -= clamp((xi << regs.dll_err) >> 16, -STEP_LIMIT, STEP_LIMIT)
-        sweep_tap = n % n_taps
+        sweep_tap = count % n_taps
         magnitude[sweep_tap] = abs(a_i[sweep_tap]) + abs(a_q[sweep_tap])
-        if sweep_tap == n_taps - 1 and regs.dll_en and n >= h_first and valid:
+        if sweep_tap == n_taps - 1 and regs.dll_en and count >= h_first and valid:
             peak = max(magnitude[k] for k in sweep_set)
             if peak >= regs.tap_min:
                 cent = sum((k - c) * magnitude[k] for k in sweep_set)
                 delta += clamp((cent << regs.dll_tap) >> 12, -STEP_LIMIT, STEP_LIMIT)
-        previous = delay_after[n - 1] if n else delay
+        previous = delay_after[n - 1] if count else delay
         moved = previous + delta
         if moved < D_FINE_MIN or moved > D_FINE_MAX:
             moved = clamp(moved, D_FINE_MIN, D_FINE_MAX)
@@ -281,6 +300,8 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
 
         # COEFFICIENT ACCUMULATE
         landing = pending.pop(n - (L_A - 1), None)
+        if second_origin is not None and n + 1 == second_origin:
+            landing = None
         if landing is not None:
             for tap in range(n_taps):
                 t_i, t_q = landing[tap]
@@ -304,6 +325,10 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False):
     if trace:
         result.trace = {key: np.array(value) for key, value in tr.items()}
     return result
+
+
+def rx_valid_at(stimulus, line):
+    return line < len(stimulus) and bool(stimulus.rx_valid[line])
 
 
 def fifo_drops(beat_lines, out_ready, latency):

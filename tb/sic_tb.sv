@@ -5,6 +5,8 @@ module sic_tb;
   localparam int N_TAPS = 16;
   localparam int STIM_DEPTH = 1 << 17;
   localparam int LIST_DEPTH = 256;
+  localparam int FINAL_DEPTH = 4096;
+  localparam int RESTART_DEPTH = 8;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -148,7 +150,7 @@ module sic_tb;
   logic [39:0] writes_mem [0:LIST_DEPTH];
   logic [42:0] stim_mem [0:STIM_DEPTH];
   logic [23:0] expect_mem [0:STIM_DEPTH];
-  logic [39:0] final_mem [0:LIST_DEPTH];
+  logic [39:0] final_mem [0:FINAL_DEPTH];
   int writes_count;
   int stim_count;
   int expect_count;
@@ -156,6 +158,19 @@ module sic_tb;
   int stim_valid_count;
   int stim_origin;
   bit stim_all_ready;
+
+  // A mid-stream restart case lists the COARSE write, the candidate origin lines and, per candidate,
+  // the expected beats from the first candidate line on and the final reads.
+  logic [31:0] restart_mem [0:RESTART_DEPTH];
+  bit restart_case = 1'b0;
+  int restart_write_line;
+  logic [31:0] restart_coarse;
+  int restart_first_line;
+  int restart_candidates;
+  int restart_prefix;
+  int restart_tail;
+  int restart_finals;
+  logic [23:0] restart_seen [STIM_DEPTH];
 
   task automatic load_case(input string name);
     string folder;
@@ -172,7 +187,7 @@ module sic_tb;
     stim_count = int'(stim_mem[0]);
     expect_count = int'(expect_mem[0]);
     final_count = int'(final_mem[0]);
-    if (writes_count > LIST_DEPTH || stim_count > STIM_DEPTH || expect_count > STIM_DEPTH || final_count > LIST_DEPTH
+    if (writes_count > LIST_DEPTH || stim_count > STIM_DEPTH || expect_count > STIM_DEPTH || final_count > FINAL_DEPTH
         || $isunknown(writes_mem[0]) || $isunknown(stim_mem[0]) || $isunknown(expect_mem[0]) || $isunknown(final_mem[0])) begin
       fail($sformatf("case %s cannot be read", name));
       finish_run();
@@ -186,7 +201,28 @@ module sic_tb;
       if (stim_mem[line][41]) stim_valid_count++;
       if (!stim_mem[line][42]) stim_all_ready = 1'b0;
     end
-    if (stim_valid_count != expect_count) fail($sformatf("case %s has %0d receive beats and %0d expected beats", name, stim_valid_count, expect_count));
+    if (restart_case) begin
+      restart_mem[0] = '1;
+      $readmemh({folder, "restart.hex"}, restart_mem);
+      if (restart_mem[0] != 32'd7) begin
+        fail($sformatf("case %s has no restart list", name));
+        finish_run();
+      end
+      restart_write_line = int'(restart_mem[1]);
+      restart_coarse = restart_mem[2];
+      restart_first_line = int'(restart_mem[3]);
+      restart_candidates = int'(restart_mem[4]);
+      restart_prefix = int'(restart_mem[5]);
+      restart_tail = int'(restart_mem[6]);
+      restart_finals = int'(restart_mem[7]);
+      if (stim_valid_count != restart_prefix + restart_tail || expect_count != restart_prefix + restart_candidates * restart_tail
+          || final_count != restart_candidates * restart_finals || restart_finals > LIST_DEPTH)
+        fail($sformatf("case %s: restart list does not fit its files", name));
+      $display("case %s: COARSE %0d written after line %0d, %0d candidate origins from line %0d", name, restart_coarse,
+               restart_write_line, restart_candidates, restart_first_line);
+    end else if (stim_valid_count != expect_count) begin
+      fail($sformatf("case %s has %0d receive beats and %0d expected beats", name, stim_valid_count, expect_count));
+    end
     $display("case %s: %0d writes, %0d cycles, %0d beats, %0d final reads", name, writes_count, stim_count, expect_count, final_count);
   endtask
 
@@ -280,6 +316,8 @@ module sic_tb;
       return;
     end
     beat = pending.pop_front();
+    if (restart_case && beat.kind == KIND_ANY && int'(beat.index) >= restart_prefix && int'(beat.index) < restart_prefix + restart_tail)
+      restart_seen[int'(beat.index) - restart_prefix] = value;
     if (!beat_matches(beat, value) && drops_allowed > 0 && beat.kind != KIND_ANY) begin
       int skip;
       skip = -1;
@@ -422,7 +460,7 @@ module sic_tb;
       beat.cycle = 32'(smp_cycle);
       if (source == SOURCE_CASE) begin
         beat.expected = expect_mem[expect_next];
-        beat.kind = (expect_next <= expect_count) ? case_kind : KIND_ANY;
+        beat.kind = (expect_next <= (restart_case ? restart_prefix : expect_count)) ? case_kind : KIND_ANY;
         beat.index = 32'(expect_next - 1);
         beat.sample = 32'(stim_line - stim_origin);
         expect_next++;
@@ -735,6 +773,68 @@ module sic_tb;
     cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");
   endtask
 
+  // The COARSE write goes out once its line has been streamed. After the drain, exactly one candidate
+  // origin must match every beat from the first candidate line on, and its final reads are checked.
+  task automatic run_restart(input string name);
+    int matched;
+    int matching;
+    int closest;
+    int closest_misses;
+    int misses;
+    restart_case = 1'b1;
+    load_case(name);
+    latency_fixed_check = stim_all_ready;
+    latency_reference = -1;
+    reset_both();
+    apply_writes();
+    wait_idle("case writes");
+    foreach (restart_seen[i]) restart_seen[i] = 'x;
+    start_case();
+    wait_case_lines(restart_write_line);
+    cfg_write(ADDR_COARSE, restart_coarse);
+    drain(name);
+
+    matched = -1;
+    matching = 0;
+    closest = 0;
+    closest_misses = restart_tail + 1;
+    for (int candidate = 0; candidate < restart_candidates; candidate++) begin
+      misses = 0;
+      for (int line = 0; line < restart_tail; line++) begin
+        if (restart_seen[line] !== expect_mem[1 + restart_prefix + candidate * restart_tail + line]) misses++;
+      end
+      if (misses == 0) begin
+        matching++;
+        matched = candidate;
+      end
+      if (misses < closest_misses) begin
+        closest = candidate;
+        closest_misses = misses;
+      end
+    end
+    if (matching != 1) begin
+      fail($sformatf("%s: %0d candidate origins match the %0d beats after the COARSE write, one expected", name, matching, restart_tail));
+      for (int line = 0; line < restart_tail; line++) begin
+        if (restart_seen[line] !== expect_mem[1 + restart_prefix + closest * restart_tail + line]) begin
+          fail($sformatf("%s: closest candidate, origin at line %0d, misses %0d beats, first beat %0d: expected %s, got %s", name,
+                         restart_first_line + closest, closest_misses, restart_prefix + line,
+                         iq(expect_mem[1 + restart_prefix + closest * restart_tail + line]), iq(restart_seen[line])));
+          break;
+        end
+      end
+      matched = closest;
+    end else begin
+      $display("%s: restart origin at line %0d, %0d lines after the COARSE write", name, restart_first_line + matched,
+               restart_first_line + matched - restart_write_line);
+    end
+
+    for (int entry = 1; entry <= restart_finals; entry++) final_mem[entry] = final_mem[matched * restart_finals + entry];
+    final_count = restart_finals;
+    restart_case = 1'b0;
+    check_final(name);
+    cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");
+  endtask
+
   // PASS-THROUGH TRAFFIC
   task automatic start_random(input int beats, input int rx_chance, input int tx_chance, input logic [1:0] kind = KIND_RX);
     @(posedge clk_smp);
@@ -915,6 +1015,16 @@ module sic_tb;
     cfg_expect(ADDR_DELAY_EST, 32'd200 * 4096, "DELAY_EST after traffic with the loop off");
     cfg_expect(ADDR_OUT_DROPS, 32'h0, "OUT_DROPS");
     cfg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS after traffic");
+
+    // clk_smp reset with the stream idle, so that no loop step is in flight. D returns to its reset value
+    // and holds it until a receive beat fires the restart.
+    smp_reset_assert();
+    smp_cycles(6);
+    smp_reset_release();
+    wait_idle("clk_smp reset with the stream idle");
+    smp_cycles(200);
+    cfg_expect(ADDR_DELAY_EST, DELAY_EST_RESET, "DELAY_EST after a clk_smp reset with the stream idle");
+    cfg_expect(ADDR_RX_POWER, 32'h0, "RX_POWER after a clk_smp reset with the stream idle");
 
     // The case's own writes and reads, with traffic for the taps
     run_case(case_name);
@@ -1227,6 +1337,10 @@ module sic_tb;
       "clamp": begin
         run_case(case_name);
         run_case({case_name, "_bottom"});
+      end
+      "restart": begin
+        run_case("banks");
+        run_restart(case_name);
       end
       default: test_case_plain();
     endcase
