@@ -449,7 +449,7 @@ class RestartCase:
     """A COARSE write in mid-stream. The origin lands in a window of candidate lines after the write,
     because the bundle crosses the clocks, so every candidate has its own expected tail."""
 
-    def __init__(self, name, registers, stimulus, echo, write_line, coarse, candidates):
+    def __init__(self, name, registers, stimulus, echo, write_line, coarse, candidates, recovers=True):
         self.name = name
         self.write_line = write_line
         self.coarse = coarse
@@ -474,8 +474,10 @@ class RestartCase:
         self.expect(tuple(plain.result.beats[self.prefix:]) not in tails, "the restart changes the tail")
         index = write_line - self.origin
         after = [suppression(case.result, echo, self.origin, index + 500, index + 1500) for case in self.cases]
-        self.figures.update(prefix_beats=self.prefix, candidates=candidates, worst_after_db=min(after))
-        self.expect(min(after) >= 15, f"suppression 500 beats after the restart {min(after):.1f} dB >= 15 dB")
+        self.figures.update(prefix_beats=self.prefix, candidates=candidates)
+        if recovers:
+            self.figures.update(worst_after_db=min(after))
+            self.expect(min(after) >= 15, f"suppression 500 beats after the restart {min(after):.1f} dB >= 15 dB")
 
     def expect(self, condition, text):
         self.checks.append((bool(condition), text))
@@ -505,6 +507,29 @@ def case_restart():
 
 
 RESTART_CANDIDATES = 64
+def case_restart_far(write_offset=44, delay=1094):
+    """The echo sits on tap 0 with the DLL off, and the restart moves the read position back by one
+    bank cycle, so that the new window's words come from the banks of the old window's words.
+
+    The write line and the delay put the old window of the last beat before the origin on the banks
+    that the restart reads first, for the origin that the testbench's timing gives (31 lines after the
+    write). Another timing needs both chosen again.
+    """
+    origin, before, after = 1100, 2000, 1500
+    stimulus, echo, _ = scene(27, origin + before + after, origin, delay, white=True, doppler_word=30)
+    registers = Registers(cancel_en=1, adapt_en=1, step=9, coarse=delay + CENTRE, freq_init=30)
+    case = RestartCase("restart_far", registers, stimulus, echo, origin + before + write_offset, delay + CENTRE + 128,
+                       RESTART_CANDIDATES, recovers=False)
+    head = origin + before
+    early = sic_model.Stimulus(*(np.asarray(values)[:head] for values in (
+        stimulus.tx_valid, stimulus.tx_i, stimulus.tx_q, stimulus.rx_valid, stimulus.rx_i, stimulus.rx_q)))
+    magnitudes = tap_magnitudes(run(registers, early, N_TAPS, tail=0).taps)
+    others = max(magnitudes[1:])
+    depth = suppression(case.cases[0].result, echo, origin, before - 1000, before)
+    case.figures.update(tap_0=magnitudes[0], next_tap=others, suppression_before_db=depth)
+    case.expect(magnitudes[0] >= 8 * others, "tap 0 18 dB above every other tap before the restart")
+    case.expect(depth >= 20, f"suppression before the restart {depth:.1f} dB >= 20 dB")
+    return case
 
 
 def write_readme():
@@ -526,12 +551,13 @@ drops one beat, so the delivered stream is ``expect.hex`` without one beat, and 
 In ``banks`` the delay ramps up and down across a multiple of 128 samples, the cycle of the 32 banks,
 so that reads and writes of the delay line meet on one bank in every alignment.
 
-In ``restart`` the testbench writes ``COARSE`` in mid-stream, once the line given in ``restart.hex``
+In ``restart`` and ``restart_far`` the testbench writes ``COARSE`` in mid-stream, once the line given in ``restart.hex``
 has been streamed. The origin of that restart depends on the clock crossing, so the case has one
 candidate origin for each line of a window after the write. ``restart.hex`` holds the line of the
 write, the ``COARSE`` value, the first candidate line, the number of candidates, the number of beats
 before the first candidate line, the number of beats from it on, and the number of final reads per
-candidate (lines counted from 1). ``expect.hex`` holds the common beats and then the later beats of
+candidate (lines counted from 1). ``restart_far`` moves the read position back by one bank cycle
+with the echo on tap 0. ``expect.hex`` holds the common beats and then the later beats of
 each candidate in turn, and ``final.hex`` the final reads of each candidate in turn. Exactly one
 candidate must match.
 """
@@ -554,6 +580,7 @@ def main():
         "fade": case_fade,
         "banks": case_banks,
         "restart": case_restart,
+        "restart_far": case_restart_far,
     }
     names = sys.argv[1:] or list(builders)
     failures = 0

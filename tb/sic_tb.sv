@@ -1341,6 +1341,7 @@ module sic_tb;
       "restart": begin
         run_case("banks");
         run_restart(case_name);
+        run_restart({case_name, "_far"});
       end
       default: test_case_plain();
     endcase
