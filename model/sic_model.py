@@ -188,7 +188,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
                 clamp_flag = 1
             theta = 0
             integrator = 0
-            pending = {m: update for m, update in pending.items() if m + L_A < n}
+            pending.clear()
         count = n - count_start
 
         # READ POSITION
