@@ -6,7 +6,7 @@ FLOW := build/flow
 SIGNOFF_CONFIG ?= signoff/sic.toml
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all kit synth floorplan place cts route early picture check-floorplan clean-flow FORCE
+.PHONY: all kit synth floorplan place cts route gds early picture check-floorplan clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -71,6 +71,20 @@ route: $(FLOW)/9_route.odb
 
 # The placed DEF comes with the placed database.
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
+
+# GDS
+# The routed layout with each cell's drawn layout from the kit; the macros
+# stay abstracts, since the kit ships no layout for them.
+gds: $(FLOW)/9_route.gds
+$(FLOW)/9_route.gds: $(FLOW)/9_route.odb scripts/write_gds.py
+	$(call timed,python3 scripts/write_gds.py --def $(FLOW)/9_route.def --technology $(KIT)/asap7.lyt \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef \
+		--gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+		--abstract fakeram_256x64 --out $@,gds)
+
+# The routed DEF comes with the routed database.
+$(FLOW)/9_route.def: $(FLOW)/9_route.odb
 
 # PICTURE
 picture: $(FLOW)/place.png
