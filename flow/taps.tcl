@@ -8,9 +8,10 @@ tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $ki
     -halo_width_x 1 -halo_width_y 1
 
 # CHANNEL TAPS
-# Rows in the pin channels between macro columns are shorter than the stock
-# tapper serves, so each such row gets a tap at both ends here; no cell in it
-# is then further than the row's length from a tap.
+# Row pieces in the pin channels are about 8 um long, and a tapper that skips
+# such short pieces would leave their cells untapped. The end caps above are
+# tap cells, which serve them now; any piece still without a tap gets one at
+# both ends here, so no cell lies further than its row's length from a tap.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $kit_tap_cell]
 set tap_width [$master getWidth]
