@@ -61,6 +61,9 @@ set room [expr {$core_right - $field_end - 4.0}]
 set step [expr {min(0.96, floor($room / [llength $south] / 0.048) * 0.048)}]
 spread $south M5 south [expr {($field_end + $core_right) / 2}] $step
 
-set unplaced [lmap term [$block getBTerms] { expr {[$term getFirstPinPlacementStatus] eq "NONE" ? [$term getName] : [continue]} }]
+set unplaced {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$term getName] }
+}
 if {[llength $unplaced]} { error "pins: no place for $unplaced" }
 save_stage

@@ -53,8 +53,9 @@ foreach inst [$block getInsts] {
 # Tie cells that drove only test enables are left with no load.
 set removed 0
 dict for {name inst} $ties {
-    set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-    set net [$output getNet]
+    set net "NULL"
+    foreach term [$inst getITerms] { if {[$term isOutputSignal]} { set net [$term getNet] } }
+    if {$net eq "NULL"} continue
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
