@@ -108,7 +108,8 @@ quadrant, so the RTL stores one quarter. The rotator gives
 FIR and replica
 ~~~~~~~~~~~~~~~
 
-There are ``N = N_TAPS`` taps (default 16, legal 8 to 20). The centre tap is ``c = floor(N/2)``.
+There are ``N = N_TAPS`` taps (legal 8 to 20). The block is built with 13, which spans 11.8 ns of
+echo (section Size). The centre tap is ``c = floor(N/2)``.
 Each coefficient ``w_k`` is complex with 24-bit components. Its multiplier operand is the top 16
 bits, ``a_k = w_k >>> 8``, and ``a_k = 4096`` is a gain of 1.
 
@@ -127,7 +128,7 @@ Error, output and quantizer
   ``E = floor(log2 |v|)`` (0 to 11, ``|-2048|`` counts as 2048). ``v = 0`` gives ``s = 0``.
 - The tap update uses ``F = E + min(STEP, 11)``. The loops use ``E``.
 
-An error *updates* when ``v[n]`` is 1 and ``n >= H``, with ``H = N + d`` (23 for 16 taps), so that
+An error *updates* when ``v[n]`` is 1 and ``n >= H``, with ``H = N + d`` (20 for 13 taps), so that
 no update uses history from before the origin. The tap update also needs ``CTRL.ADAPT_EN``, the
 DLL ``CTRL.DLL_EN`` and the FLL ``CTRL.FLL_EN``.
 
@@ -393,6 +394,28 @@ module                 job
 ``sic_sync``           two-flop synchronizer
 ``sic_reset_sync``     reset synchronizer
 =====================  =============================================================
+
+Size
+----
+
+The requirements plan about 82,000 placed instances and accept 8 to 20 taps, with 16 planned. The
+first full synthesis and layout measured each tap. With 16 taps, synthesis gave 78,313 cells and
+the placed and routed block 91,208 instances (sign-off's ``placed_cells``), 1.165 placed
+instances for each synthesized cell. With 14 taps synthesis gave 72,821 cells, so a tap costs
+2,746 synthesized cells, or about 3,200 placed instances.
+
+============  ===================  =========================
+taps          synthesized cells    placed instances (est.)
+============  ===================  =========================
+16            78,313               91,208 (measured)
+14            72,821               84,800
+13            70,075               81,600
+12            67,329               78,400
+============  ===================  =========================
+
+Thirteen taps come nearest to 82,000, so ``N_TAPS`` is 13. Every tap serves the echo span, so the
+choice removes function rather than adding filler. An odd count also makes every tap part of the
+DLL's symmetric set.
 
 Pass-through bus
 ----------------

@@ -2,7 +2,7 @@
 module sic
   import sic_pkg::*;
 #(
-  parameter int N_TAPS = 16
+  parameter int N_TAPS = 13
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_smp,
