@@ -15,7 +15,7 @@ from sic_model import Registers, run, to_signed
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-N_TAPS = 16
+N_TAPS = 13
 CENTRE = N_TAPS // 2
 MAX_LATENCY = 64
 FINAL_TAPS = (CENTRE, CENTRE - 1, CENTRE + 1, 0, N_TAPS - 1)
@@ -220,7 +220,7 @@ def case_recentre():
     start, rise = 602.4, 2.9
     delay = np.concatenate([np.full(origin + hold, start), start + rise * np.arange(ramp) / ramp])
     stimulus, echo, _ = scene(14, origin + hold + ramp, origin, delay)
-    case = Case("recentre", tracking_registers(dll_en=1, coarse=600), stimulus, echo)
+    case = Case("recentre", tracking_registers(step=7, dll_en=1, coarse=600), stimulus, echo)
     stream = hold + ramp
     centred = case.delay_at(hold - 1) - start
     final_truth = start + rise
@@ -427,11 +427,11 @@ def case_banks():
     """Delay ramps up and down across a multiple of the 128-sample bank cycle, so that reads and writes
     meet on one bank in every alignment, with mu wrapping both ways."""
     origin, hold, rise, fall = 1100, 1500, 14000, 7000
-    low, high, end = 1026.3, 1042.6, 1032.2
+    low, high, end = 1024.3, 1042.6, 1032.2
     delay = np.concatenate([np.full(origin + hold, low), low + (high - low) * np.arange(rise) / rise,
                             high + (end - high) * np.arange(fall) / fall])
     stimulus, echo, _ = scene(25, origin + hold + rise + fall, origin, delay, doppler_word=40)
-    registers = tracking_registers(dll_en=1, dll_tap=15, fll_en=1, fll_prop=10, fll_int=12, coarse=1026)
+    registers = tracking_registers(dll_en=1, dll_tap=15, fll_en=1, fll_prop=10, fll_int=12, coarse=1024)
     case = Case("banks", registers, stimulus, echo)
     stream = case.stream
     read_delays = np.array(case.result.delay_after[:stream]) / 4096

@@ -2,7 +2,7 @@
 
 module sic_tb;
 
-  localparam int N_TAPS = 16;
+  localparam int N_TAPS = 13;
   localparam int STIM_DEPTH = 1 << 17;
   localparam int LIST_DEPTH = 256;
   localparam int FINAL_DEPTH = 4096;
