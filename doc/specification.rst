@@ -258,18 +258,18 @@ Performance
 -----------
 
 The figures below come from the reference model on the generated cases (``python3
-model/make_cases.py``, commit 7effec3), with a wanted carrier 20 dB below the echo and noise 35 dB
+model/make_cases.py``, commit 6028513), with a wanted carrier 20 dB below the echo and noise 35 dB
 below it. Suppression is the echo power over the power of the echo minus the replica, in the last
 1,000 indices. The wanted carrier limits the depth that ``ERR_POWER`` and ``RX_POWER`` show.
 
 =============  ===========  =========  =========================  =========================
 case           suppression  15 dB at   ``DELAY_EST`` error        ``FREQ_EST`` error
 =============  ===========  =========  =========================  =========================
-workload       23.2 dB      n = 1280   -0.06 sample               -1 step
-converge       27.5 dB      n = 1792   +0.01 sample               -8 steps
-single_echo    26.8 dB      n = 640    0 (DLL off)
-recentre       28.1 dB      n = 2816   -0.12 sample
-gaps           22.6 dB      n = 1024   +0.19 sample
+workload       31.0 dB      n = 1408   -0.11 sample               -3 steps
+converge       25.9 dB      n = 1664   -0.04 sample               -8 steps
+single_echo    28.3 dB      n = 640    0 (DLL off)
+recentre       28.3 dB      n = 3712   -0.23 sample
+gaps           22.6 dB      n = 1024   +0.04 sample
 =============  ===========  =========  =========================  =========================
 
 The bench requires at least 15 dB of suppression, as the ratio of ``RX_POWER`` to ``ERR_POWER``
