@@ -77,11 +77,11 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_outside -max 455 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
-# The scan enable and clock-gate test enable reach clk_cfg registers too. Those
-# paths exist only while the controls are free in the flow, and sign-off holds
-# them constant in every mode, so the flow leaves them untimed.
+# Sign-off holds the scan enable and the clock-gate test enable constant in
+# every mode, so their own paths are never timed there. The flow leaves them
+# free for the shift paths' sake, and keeps their paths out of its repairs.
 if {[info exists ::scan_controls_free] && $::scan_controls_free} {
-    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_cfg]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # CROSSINGS
