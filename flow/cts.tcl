@@ -85,7 +85,7 @@ set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

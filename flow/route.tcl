@@ -5,8 +5,10 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
+# Extraction reads a few picoseconds less hold than the routing estimate, so
+# hold repair keeps 10 ps in hand.
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
