@@ -445,6 +445,30 @@ def case_banks():
     return case
 
 
+def case_collisions():
+    """The echo sits on an integer delay at which the read side's fetches meet the writes on one bank,
+    and the error term at its highest gain dithers D across that sample, so that mu wraps both ways
+    hundreds of times while the write passes every bank."""
+    origin, stream, delay = 1100, 20000, 1037.0
+    stimulus, echo, _ = scene(28, origin + stream, origin, delay)
+    case = Case("collisions", tracking_registers(dll_en=1, coarse=1037), stimulus, echo)
+    fine = np.array(case.result.delay_after[:case.stream], dtype=np.int64)
+    whole = -(-fine // 4096)
+    wraps = np.nonzero(np.diff(whole))[0] + 1
+    per_bank = np.bincount((wraps // 4) % 32, minlength=32)
+    settle = 1000
+    wander = float(np.max(np.abs(fine[settle:] / 4096 - delay)))
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    case.figures.update(mu_wraps=len(wraps), fewest_wraps_per_bank=int(per_bank.min()), largest_wander=wander,
+                        suppression_db=depth)
+    case.expect(set(whole[settle:]) == {1037, 1038}, "D between 1036 and 1038 samples after index 1000")
+    case.expect(len(wraps) >= 250, f"mu wraps at least 250 times ({len(wraps)})")
+    case.expect(per_bank.min() >= 4, f"at least 4 mu wraps while the write is on each bank ({per_bank.min()})")
+    case.expect(wander < 0.25, f"D within 0.25 sample of {delay} after index {settle} ({wander:.3f})")
+    case.expect(depth >= 25, f"echo suppression {depth:.1f} dB >= 25 dB")
+    return case
+
+
 class RestartCase:
     """A COARSE write in mid-stream. The origin lands in a window of candidate lines after the write,
     because the bundle crosses the clocks, so every candidate has its own expected tail."""
@@ -551,6 +575,10 @@ drops one beat, so the delivered stream is ``expect.hex`` without one beat, and 
 In ``banks`` the delay ramps up and down across a multiple of 128 samples, the cycle of the 32 banks,
 so that reads and writes of the delay line meet on one bank in every alignment.
 
+In ``collisions`` the echo sits on 1,037 samples, where the fetches of the read side meet the writes
+on one bank, and the error term dithers ``D`` across that sample. So ``mu`` wraps about 300 times,
+several times while the write is on each bank.
+
 In ``restart`` and ``restart_far`` the testbench writes ``COARSE`` in mid-stream, once the line given in ``restart.hex``
 has been streamed. The origin of that restart depends on the clock crossing, so the case has one
 candidate origin for each line of a window after the write. ``restart.hex`` holds the line of the
@@ -579,6 +607,7 @@ def main():
         "stalls": case_stalls,
         "fade": case_fade,
         "banks": case_banks,
+        "collisions": case_collisions,
         "restart": case_restart,
         "restart_far": case_restart_far,
     }

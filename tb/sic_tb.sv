@@ -1340,6 +1340,7 @@ module sic_tb;
       end
       "restart": begin
         run_case("banks");
+        run_case("collisions");
         run_restart(case_name);
         run_restart({case_name, "_far"});
       end
