@@ -1,10 +1,13 @@
 include = "signoff/sic.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/sic/synth.v"
-def = "build/sic/final.def"
-gds = "build/sic/final.gds"
+synth = "$layout/synth/sic.v"
+def = "$layout/9_route.def"
+gds = "$layout/9_route.gds"
 
 [[macro]]
 name = "fakeram_256x64"
