@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
+import itertools
 import re
 import sys
 from pathlib import Path
@@ -16,6 +18,8 @@ SIDES = [
     (r"(cfg_|scan_|test_mode|clk_|rst_)", "south"),
 ]
 NOT_PLACED_CELLS = ("TAPCELL", "FILLER", "DECAP")
+HELD_LOW = ("rst_smp_n", "rst_cfg_n", "scan_en", "test_mode")
+RESET_CYCLES = 8
 
 
 def lef_sizes(paths):
@@ -56,9 +60,184 @@ def read_def(path):
     body = text[text.index("\nNETS"):text.index("END NETS")]
     for block in body.split("\n    - ")[1:]:
         name = block.split()[0]
-        nets[name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
+        # Connections come before the wiring, whose points look alike.
+        connections = re.split(r"\s\+\s", block)[0]
+        nets[name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     rows = re.findall(r"ROW \S+ \S+ (\d+) (\d+)", text)
     return die, components, pins, nets, rows
+
+
+# CELL FUNCTIONS
+def liberty_pins(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell_text in re.split(r"\n\s*cell \(", text)[1:]:
+            name = cell_text[:cell_text.index(")")]
+            pins = {}
+            for pin_text in re.split(r"\n\s*pin \(", cell_text)[1:]:
+                pin = pin_text[:pin_text.index(")")]
+                direction = re.search(r"\n\s*direction : (\w+)", pin_text)
+                function = re.search(r'\n\s*function : "([^"]*)"', pin_text)
+                pins[pin] = (direction.group(1) if direction else None, function.group(1) if function else None)
+            cells[name] = pins
+    return cells
+
+
+def compile_function(text):
+    tokens = re.findall(r"[A-Za-z_]\w*|[()!*&+|^']|[01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def operand():
+        token = take()
+        if token == "!":
+            result = f"(1 ^ {operand()})"
+        elif token == "(":
+            result = disjunction()
+            take()
+        elif token in ("0", "1"):
+            result = token
+        else:
+            result = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            result = f"(1 ^ {result})"
+        return result
+
+    def exclusive():
+        result = operand()
+        while peek() == "^":
+            take()
+            result = f"({result} ^ {operand()})"
+        return result
+
+    def conjunction():
+        result = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = f"({result} & {exclusive()})"
+        return result
+
+    def disjunction():
+        result = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            result = f"({result} | {conjunction()})"
+        return result
+
+    expression = disjunction()
+    inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+    return inputs, eval(f"lambda v: {expression}")
+
+
+def evaluate(function, values):
+    inputs, body = function
+    unknown = [name for name in inputs if values.get(name) is None]
+    if len(unknown) > 6:
+        return None
+    results = set()
+    for trial in itertools.product((0, 1), repeat=len(unknown)):
+        known = {name: values.get(name) for name in inputs}
+        known.update(zip(unknown, trial))
+        results.add(body(known))
+        if len(results) > 1:
+            return None
+    return results.pop()
+
+
+# RESET VALUES
+# Both reset pins and the scan controls are held low and the netlist is run
+# for eight clock cycles in three-valued logic. A flop is set by reset once its
+# D input is known and every clock gate before it is open.
+def reset_known(components, nets, cells):
+    values = {}
+    readers = {}
+    drivers = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            readers.setdefault(net, []).append((inst, pin))
+            if inst == "PIN":
+                if pin in HELD_LOW:
+                    values[net] = 0
+                continue
+            direction = cells.get(components.get(inst, ("",))[0], {}).get(pin, (None,))[0]
+            if direction == "output":
+                drivers[net] = (inst, pin)
+    pin_nets = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pin_nets.setdefault(inst, {})[pin] = net
+    functions = {}
+    for master, pins in cells.items():
+        for pin, (direction, function) in pins.items():
+            if direction == "output" and function and not master.startswith(("SDFH", "DFF", "ICG")):
+                functions[(master, pin)] = compile_function(function)
+
+    def settle(queue):
+        while queue:
+            net = queue.pop()
+            for inst, _ in readers.get(net, []):
+                if inst == "PIN":
+                    continue
+                master = components[inst][0]
+                inputs = {pin: values.get(pin_net) for pin, pin_net in pin_nets[inst].items()}
+                for pin, out_net in pin_nets[inst].items():
+                    function = functions.get((master, pin))
+                    if function is None or values.get(out_net) is not None:
+                        continue
+                    value = evaluate(function, inputs)
+                    if value is not None:
+                        values[out_net] = value
+                        queue.append(out_net)
+
+    for (inst, pin) in set(drivers.values()):
+        function = functions.get((components[inst][0], pin))
+        if function is not None and not function[0]:
+            values[pin_nets[inst][pin]] = function[1]({})
+    settle(list(values))
+
+    def clock_open(net):
+        while net in drivers:
+            inst, _ = drivers[net]
+            master = components[inst][0]
+            pins = pin_nets[inst]
+            if master.startswith("ICG"):
+                if values.get(pins.get("ENA")) != 1 and values.get(pins.get("SE")) != 1:
+                    return False
+                net = pins.get("CLK")
+            else:
+                net = pins.get("A")
+        return True
+
+    flops = [name for name, (master, *_) in components.items() if master.startswith("SDFH")]
+    known = set()
+    for _ in range(RESET_CYCLES):
+        updates = {}
+        for flop in flops:
+            if flop in known:
+                continue
+            pins = pin_nets.get(flop, {})
+            select = values.get(pins.get("SE"))
+            data = values.get(pins.get("SI" if select == 1 else "D"))
+            if select in (0, 1) and data is not None and clock_open(pins.get("CLK")):
+                updates[flop] = data
+        for flop, data in updates.items():
+            known.add(flop)
+            if "QN" in pin_nets[flop]:
+                values[pin_nets[flop]["QN"]] = 1 - data
+        settle([pin_nets[flop]["QN"] for flop in updates if "QN" in pin_nets[flop]])
+    return known, drivers, pin_nets
 
 
 def main():
@@ -66,6 +245,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--lib", nargs="+", required=True)
     arguments = parser.parse_args()
 
     failures = []
@@ -74,7 +254,7 @@ def main():
         if not condition:
             failures.append(message)
 
-    for path in [arguments.def_file, *arguments.lef]:
+    for path in [arguments.def_file, *arguments.lef, *arguments.lib]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: FAIL, {path} is missing")
     sizes = lef_sizes(arguments.lef)
@@ -199,23 +379,42 @@ def main():
 
     port_nets = {pin: net for net, terms in nets.items() for inst, pin in terms if inst == "PIN"}
     scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+    known, drivers, pin_nets = reset_known(components, nets, liberty_pins(arguments.lib))
+
+    def clock_port(flop):
+        net = pin_nets.get(flop, {}).get("CLK")
+        while net in drivers:
+            inst, _ = drivers[net]
+            net = pin_nets[inst].get("CLK" if components[inst][0].startswith("ICG") else "A")
+        return next((pin for inst, pin in nets.get(net, []) if inst == "PIN"), None)
+
     chained = set()
+    lengths = []
     for chain in range(CHAINS):
         end_pin = f"scan_out[{chain}]"
         net = port_nets.get(f"scan_in[{chain}]")
-        last = None
+        members = []
         flop = next_flop(net)
         while flop is not None and flop not in chained:
             chained.add(flop)
-            last = flop
+            members.append(flop)
             net = outputs.get(flop)
             if reaches(net, end_pin):
                 break
             flop = next_flop(net)
+        last = members[-1] if members else None
+        lengths.append(len(members))
         check(last is not None and reaches(outputs.get(last), end_pin),
               f"scan chain {chain} does not run from scan_in to scan_out")
         check(last is None or "meta_stage" not in last, f"scan chain {chain} ends on the synchronizer stage {last}")
+        check(last is None or last in known, f"scan chain {chain} ends on {last}, which reset does not set")
+        clock = "clk_cfg" if chain == CHAINS - 1 else "clk_smp"
+        strays = [flop for flop in members if clock_port(flop) != clock]
+        check(not strays, f"scan chain {chain} holds {len(strays)} flops not on {clock}, such as {strays[:1]}")
     check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
+    check(max(lengths[:-1]) - min(lengths[:-1]) <= 1, f"clk_smp chains are not balanced ({min(lengths[:-1])} to {max(lengths[:-1])} flops)")
+    print(f"check_floorplan: chains of {min(lengths[:-1])} to {max(lengths[:-1])} flops on clk_smp and {lengths[-1]} on clk_cfg, "
+          f"{len(known)} flops set by reset")
 
     report(failures)
 

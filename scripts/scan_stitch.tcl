@@ -3,29 +3,71 @@
 # runs through its strip south to north and back in turn.
 set block [ord::get_db_block]
 
-proc clock_source {net} {
+# The clock's source port and the clock gates on the way to it.
+proc clock_path {net} {
+    set gates {}
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $gates] }
         set driver ""
         foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} break
         set cell [$driver getInst]
-        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set input A
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set input CLK
+            lappend gates [$cell getName]
+        }
         set term [$cell findITerm $input]
-        if {$term eq "NULL"} { return "" }
+        if {$term eq "NULL"} break
         set net [$term getNet]
     }
-    return ""
+    return [list "" $gates]
 }
 
 set domains [dict create clk_smp {} clk_cfg {}]
+set gates [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set source [clock_source [[$inst findITerm CLK] getNet]]
+    lassign [clock_path [[$inst findITerm CLK] getNet]] source path
     if {![dict exists $domains $source]} { error "scan: [$inst getName] has no known clock ($source)" }
     lassign [$inst getLocation] x y
     dict lappend domains $source [list $x $y $inst]
+    dict set gates [$inst getName] $path
 }
+
+# RESET VALUES
+# A chain that ends on a flop without a reset value (the SRAM read capture
+# registers) leaves its scan_out unknown after reset. The timer's constant
+# propagation is stepped through the flops one clock cycle at a time, with both
+# reset pins and the scan controls held low, for eight cycles. A flop counts as
+# set by reset once its D input is constant and every clock gate before it has
+# a constant 1 on its enable.
+set held {}
+foreach port {rst_smp_n rst_cfg_n scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+    lappend held [get_ports $port]
+}
+set reset_known [dict create]
+for {set cycle 0} {$cycle < 8} {incr cycle} {
+    set settled {}
+    dict for {name path} $gates {
+        if {[dict exists $reset_known $name]} continue
+        set value [sta::pin_sim_logic_value [get_pins $name/D]]
+        if {$value ni {0 1}} continue
+        set open 1
+        foreach gate $path {
+            if {[sta::pin_sim_logic_value [get_pins $gate/ENA]] ne "1"} { set open 0 }
+        }
+        if {$open} { lappend settled $name $value }
+    }
+    foreach {name value} $settled {
+        dict set reset_known $name $value
+        set_case_analysis [expr {1 - $value}] [get_pins $name/QN]
+        lappend held [get_pins $name/QN]
+    }
+}
+foreach pin $held { unset_case_analysis $pin }
+puts "scan: [dict size $reset_known] flops set by reset within 8 cycles"
 
 proc chains {flops count} {
     set flops [lsort -integer -index 0 $flops]
@@ -66,13 +108,17 @@ proc port_net {block name} {
     return $net
 }
 
-# A chain must not end on a synchronizer's first stage, so such a flop trades
-# places with the one before it.
+# A chain ends on the last flop of its strip that reset sets, moved to the end.
+# The first stages of the synchronizers are set by reset too, but a chain must
+# never end on one of them.
 proc stitch {block flops index} {
-    set end [lindex $flops end]
-    if {[string match *meta_stage* [$end getName]]} {
-        set flops [lreplace $flops end-1 end $end [lindex $flops end-1]]
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        set name [[lindex $flops $last] getName]
+        if {[dict exists $::reset_known $name] && ![string match *meta_stage* $name]} break
     }
+    if {$last < 0} { error "scan: chain $index has no flop that reset sets" }
+    set flops [concat [lreplace $flops $last $last] [lrange $flops $last $last]]
+    puts "scan: chain $index ends on $name"
     set buffer [port_buffer $block scan_in $index]
     [$buffer findITerm A] connect [port_net $block "scan_in\[$index\]"]
     set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
