@@ -3,10 +3,15 @@ include tools/tools.mk
 THREADS ?= 8
 KIT := build/kit
 FLOW := build/flow
+CHECKS := build/checks
+HANDOFF := build/handoff
+CI := build/ci
 SIGNOFF_CONFIG ?= signoff/sic.toml
+PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all kit synth floorplan place cts route gds early picture check-floorplan clean-flow FORCE
+.PHONY: all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
+	checks scan-shift four-state vt-report equivalence clock-report handoff signoff ci clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -63,28 +68,34 @@ $(eval $(call layout_stage,6_scan,$(FLOW)/5_grid.odb,scripts/scan_swap.tcl,,))
 $(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,constraints/func.sdc scripts/scan_stitch.tcl,constraints/func.sdc))
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/cts.tcl,constraints/func.sdc,constraints/func.sdc,$(BOTH_CORNERS)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
+$(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
 
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
 cts: $(FLOW)/8_cts.odb
 route: $(FLOW)/9_route.odb
+eco: $(FLOW)/10_eco.odb
+
+# The ECO stage is the last: every check, view and sign-off reads its files.
+LAST := $(FLOW)/10_eco
 
 # The placed DEF comes with the placed database.
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
 
 # GDS
-# The routed layout with each cell's drawn layout from the kit; the macros
-# stay abstracts, since the kit ships no layout for them.
-gds: $(FLOW)/9_route.gds
-$(FLOW)/9_route.gds: $(FLOW)/9_route.odb scripts/write_gds.py
-	$(call timed,python3 scripts/write_gds.py --def $(FLOW)/9_route.def --technology $(KIT)/asap7.lyt \
+# The last stage's layout with each cell's drawn layout from the kit; the
+# macros stay abstracts, since the kit ships no layout for them.
+gds: $(LAST).gds
+$(LAST).gds: $(LAST).def scripts/write_gds.py
+	$(call timed,$(PYTHON_EXE) scripts/write_gds.py --def $(LAST).def --technology $(KIT)/asap7.lyt \
 		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef \
 		--gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
 		--abstract fakeram_256x64 --out $@,gds)
 
-# The routed DEF comes with the routed database.
+# Each stage's DEF comes with its database.
 $(FLOW)/9_route.def: $(FLOW)/9_route.odb
+$(LAST).def: $(LAST).odb
 
 # PICTURE
 picture: $(FLOW)/place.png
@@ -96,7 +107,73 @@ early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW)/early
 
 check-floorplan: $(FLOW)/7_place.def
-	python3 scripts/check_floorplan.py --def $< --lef $(KIT)/lef/*.lef
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $< --lef $(KIT)/lef/*.lef \
+		--lib $(KIT)/lib/*_SS_*.lib* $(KIT)/lib/fakeram_256x64.lib
+
+route-check: $(LAST).def
+	$(PYTHON_EXE) scripts/route_check.py --def $< --reports $(FLOW)/reports --stage eco --pending signoff/pending
+
+$(CHECKS)/netlist.v: $(LAST).def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	KIT_TCL=$(KIT)/kit.tcl CHECK_DEF=$< CHECK_NETLIST=$@ openroad -no_init -exit -threads 4 scripts/write_netlist.tcl \
+		> $(CHECKS)/write_netlist.log 2>&1 || { tail -20 $(CHECKS)/write_netlist.log; exit 1; }
+
+scan-shift: $(CHECKS)/netlist.v
+	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $< --out $(CHECKS)/scan_shift --threads 4
+
+four-state: $(CHECKS)/netlist.v $(FLOW)/synth/sic.v
+	tools/four_state.sh $(CHECKS)/four_state rtl $(RTL)
+	tools/four_state.sh $(CHECKS)/four_state synth $(FLOW)/synth/sic.v
+	tools/four_state.sh $(CHECKS)/four_state route $(CHECKS)/netlist.v
+
+vt-report: $(LAST).def $(LAST).gds
+	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(LAST).gds --out $(CHECKS)/vt_report
+
+equivalence: $(CHECKS)/netlist.v
+	tools/equivalence.sh $< $(CHECKS)/equivalence
+
+clock-report: $(LAST).def
+	@mkdir -p $(CHECKS)/clock_report
+	KIT_TCL=$(KIT)/kit.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report/clock.csv \
+		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+
+checks: scan-shift four-state vt-report equivalence clock-report
+
+# HAND-OFF VIEWS
+# Timing views and SPEF are written one corner a session, from constraints
+# without set_driving_cell.
+VIEW_CORNERS := SS TT FF
+handoff: $(LAST).gds $(CHECKS)/netlist.v
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/sdc/func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		KIT_TCL=$(KIT)/kit.tcl VIEW_CORNER=$$corner VIEW_DB=$(LAST).odb VIEW_SDC=$(HANDOFF)/sdc/func_views.sdc \
+		VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LAST).gds $(HANDOFF)/sic.gds
+	cp $(CHECKS)/netlist.v $(HANDOFF)/sic.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	@for view in sic.gds sic.lef sic.v $(foreach c,$(VIEW_CORNERS),sic_$(c).lib sic_$(c).spef); do \
+		[ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view is missing"; exit 1; }; done
+	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# From a clean build to GDS, then the whole sign-off and the project's checks.
+signoff:
+	rm -rf $(FLOW) $(KIT) $(CHECKS)
+	$(MAKE) gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+# CI
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
+	$(MAKE) eco
+	$(MAKE) route-check
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/7_place.def --out $(CI)/early
+	$(MAKE) check-floorplan four-state scan-shift vt-report equivalence
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)

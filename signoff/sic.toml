@@ -6,8 +6,8 @@ layout = "build/flow"
 
 [files]
 synth = "$layout/synth/sic.v"
-def = "$layout/9_route.def"
-gds = "$layout/9_route.gds"
+def = "$layout/10_eco.def"
+gds = "$layout/10_eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,26 @@
+source $::env(KIT_TCL)
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_OUT)
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+foreach library [concat $kit_libs($corner) $kit_macro_lib] { read_liberty $library }
+read_db $::env(VIEW_DB)
+
+# The constraints come without set_driving_cell, whose cell would be counted
+# into every arc of the view.
+set clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $out/sic_$corner.spef
+read_spef $out/sic_$corner.spef
+
+# VIEWS
+write_timing_model -library_name sic_[string tolower $corner] $out/sic_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/sic.lef
+}
