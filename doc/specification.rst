@@ -422,3 +422,165 @@ Pass-through bus
 
 The demodulator's 192-bit soft-decision bus crosses the block on ``clk_smp`` through exactly two
 flop stages, ``pass_out`` being ``pass_in`` two cycles late. It has no reset and no enable.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The outline follows from the specification's utilization of 62%, counted as standard cells plus
+macros over the core, taps and fill aside. Synthesis gives the cell area, with every flop counted
+at the size of the scan flop that replaces it. The core height is set by the macro field (three rows
+of 42 um macros and two horizontal channels of about 16 um), rounded to 2.16 um, the least common
+step of the 0.27 um rows and the 0.048 um M4 tracks. The width then gives 62%. The figures are the
+floorplan stage's of the 13-tap build.
+
+==============================  ==================
+figure                          value
+==============================  ==================
+standard cells (scan sizes)     10,932.1 um2
+macros (32 x 16.72 x 42.00 um)  22,471.7 um2
+core, at 62%                    341.71 x 157.68 um
+horizontal channels             2 x 15.84 um
+margin to the die edge          2.16 um
+die                             346.03 x 162.00 um
+aspect ratio                    2.14
+==============================  ==================
+
+Repair, the clock tree and hold buffers raise the cell area to about 12,000 um2, so the routed
+block stands at 64.0% (the flow's clock report on the ECO stage) and sign-off measured 64.4% on the
+routed 13-tap layout.
+
+Macro field
+~~~~~~~~~~~
+
+The macros fill the west of the core in three rows of eleven columns, flush with the south and
+north core edges, with one slot empty. The ``fakeram_256x64`` pins all lie on its west edge on M4.
+Columns 0 to 9 form five pairs whose west column is mirrored (``MY``), so that each pair's pins face
+a shared pin channel of 10 um and the backs of neighbouring pairs abut. Column 10 is mirrored too,
+so its pins face east into the logic region. The field is 5 x 43.44 + 16.72 = 233.92 um wide, and
+the logic region east of it 107.8 um. Cells keep a halo of 1 um from every macro, and the pin
+channels' short rows get a tap at each end from the flow's own tap pass.
+
+Reads and writes step through the banks in order of the word address, so the map follows the read
+mux tree. Banks 2k and 2k+1 face each other across one pin channel, each pair of columns holds six
+consecutive banks from south to north, and the pairs run west to east towards the logic region.
+The empty slot in the middle of column 10 leaves room for the last stage of the read mux beside the
+logic region.
+
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+row      0    1    2    3    4    5    6    7    8    9    10
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+north    4    5    10   11   16   17   22   23   28   29   31
+middle   2    3    8    9    14   15   20   21   26   27
+south    0    1    6    7    12   13   18   19   24   25   30
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Pins
+~~~~
+
+Pins sit on the die edges on M4 to M6, none on the north edge. The pass-through bus enters and
+leaves on M6 in two halves of 96 bits, each level with one horizontal channel, so it runs above the
+macros' M4 obstruction. The streams use M4 into the channels where their input registers stand. The
+south edge under the macro field is closed by the south macro row, so the clocks, resets, scan
+ports and register port spread over the logic region on M5, with the register port furthest east
+beside the register file.
+
+=======  ===============================================  =====  =========
+edge     pins                                             layer  pitch
+=======  ===============================================  =====  =========
+west     ``pass_in``, both halves                         M6     0.128 um
+west     ``rx_*`` (lower channel), ``tx_*`` (upper)       M4     0.192 um
+east     ``pass_out``, both halves                        M6     0.128 um
+east     ``out_*``                                        M4     0.192 um
+south    clocks, resets, scan, register port              M5     0.912 um
+=======  ===============================================  =====  =========
+
+Pass-through flops
+~~~~~~~~~~~~~~~~~~
+
+Before global placement a script fixes the bus's 384 flops in the horizontal channels. Bits 0 to 95
+stand in the lower channel and bits 96 to 191 in the upper one, each stage as two columns of 48
+flops with the bit order rising northwards like the pins. The first stage stands at a third of the
+core width and the second at two thirds, which splits the 346 um crossing into three hops of about
+115 um.
+
+============  =============  ========================
+stage         x              channels (centre y)
+============  =============  ========================
+first         116.1 um       52.1 um and 109.9 um
+second        230.0 um       52.1 um and 109.9 um
+============  =============  ========================
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7 and M8 and M9 carry only power. The M9 straps are the block's supply pins.
+The lower straps are dense enough to hold the static drop under the limit on the thin M1 and M2
+rails; twice their pitch gave 3.0%. The via arrays from M6 to M7 and from M8 to M9 use cut pitches of
+0.078 and 0.114 um, because the deck's V6 and V8 spacing is wider than the default arrays.
+
+=======  ===========  ==========  =========================================
+layer    width        pitch       role
+=======  ===========  ==========  =========================================
+M1, M2   0.018 um     row         rails
+M5       0.12 um      5.4 um      straps, joined to the rails
+M6       0.288 um     5.4 um      straps
+M7       0.544 um     10.8 um     joins M6 and M8, which run alike
+M8       1.6 um       10.8 um     mesh
+M9       1.6 um       10.8 um     mesh and supply pins
+M5       0.12 um      2.16 um     over each macro, joining its M4 supply
+                                  bars to the core's M6 straps
+=======  ===========  ==========  =========================================
+
+Sign-off measured a static drop of 0.99% on the worst rail with ideal supplies at the M9 pins, an
+estimate that rests on 1.5 mW for each SRAM macro.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gets a tree of BUFx4, BUFx8 and BUFx12f buffers with a BUFx12f at the root, built for
+30 ps of skew and 45 ps of slew at the slow corner, which leaves room for the routed wires under
+sign-off's limit of 60 ps at typical. The tree is estimated with M5's resistance, where it runs,
+and clock nets route on M4 to M7.
+
+The tree builder would put the macros on a tree of their own, clocked well before the registers
+that feed them. Their clock pins therefore leave the net before the tree is built. After it, each
+macro gets a BUFx4 of its own beside its clock pin, fed from the nearest leaf net of the register
+tree that reaches ``clk_smp`` through buffers alone. The macro is then clocked with the bank
+registers around it, and no clock gate can stop it. The current build hangs the 32 macros on 392
+register leaves.
+
+===========================  ==========  ==========
+figure (sign-off, SS)        clk_smp     clk_cfg
+===========================  ==========  ==========
+mean arrival at flops        359.5 ps    217.2 ps
+===========================  ==========  ==========
+
+Across both clocks sign-off measured 40.4 ps of skew at the flops, 19.7 ps at the port registers
+and 25.7 ps of clock pin slew at typical, on the routed 13-tap layout.
+
+Scan chains
+~~~~~~~~~~~
+
+After global placement the flow stitches 16 chains by location. The ``clk_smp`` flops are cut from
+west to east into 15 strips of equal count, and chain 15 takes the ``clk_cfg`` flops. A chain runs
+through its strip south to north and back in turn, and meets its ports through a buffer placed at
+the pin.
+
+A chain must end on a flop that reset sets, or its ``scan_out`` stays unknown after reset. The
+SRAM read capture registers, for example, have no reset. With both reset
+pins and the scan controls held low, the stitch steps the timer's constant propagation through the
+flops one clock cycle at a time for eight cycles. A flop counts as set by reset once its D input is
+constant and every clock gate before it has a constant 1 on its enable. Each chain then ends on the
+last such flop of its strip, which never is a synchronizer's first stage. The floorplan check
+repeats this in its own three-valued simulation of the placed netlist.
+
+=====================  ===================================
+figure (13-tap build)  value
+=====================  ===================================
+chains 0 to 14         730 or 731 flops, ``clk_smp``
+chain 15               409 flops, ``clk_cfg``
+flops set by reset     3,194 within eight cycles
+=====================  ===================================
