@@ -68,7 +68,7 @@ $(eval $(call layout_stage,6_scan,$(FLOW)/5_grid.odb,scripts/scan_swap.tcl,,))
 $(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,constraints/func.sdc scripts/scan_stitch.tcl,constraints/func.sdc))
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/cts.tcl,constraints/func.sdc,constraints/func.sdc,$(BOTH_CORNERS)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
-$(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
+$(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,constraints/func.sdc flow/eco_repair.tcl,constraints/func.sdc,$(TREE_BUILT)))
 
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
