@@ -39,6 +39,19 @@ than the block. The macros' GDS cells are
 empty abstracts, since the kit ships no layout for ``fakeram_256x64``; the top must merge the same
 abstracts.
 
+The abstract is a ``CLASS BLOCK`` of 346.032 x 162.000 um with 567 signal pins and the two supply
+pins. The Vt report of the ECO stage (``make vt-report``) counts the cells of the netlist and the
+GDS.
+
+=====================  ==========  =========
+cells                  instances   share
+=====================  ==========  =========
+RVT logic              43,383      54.0%
+LVT logic              37,000      46.0%
+SLVT                   0           0%
+macros                 32
+=====================  ==========  =========
+
 Pins
 ----
 
