@@ -2,7 +2,9 @@ Silverweed-SIC integration notes
 ================================
 
 Silverweed-SIC is one flat hardened block, top module ``sic``, on ASAP7 with RVT and LVT cells only.
-It holds 32 ``fakeram_256x64`` macros and about 80,500 placed cells on a die of 346.03 x 162.00 um.
+It holds 32 ``fakeram_256x64`` macros and about 80,900 placed cells on a die of 346.03 x 162.00 um.
+The whole sign-off run of the routed 13-tap layout met setup by 24.5 ps at SS and hold by 2.0 ps at
+FF, and failed only its run record.
 These notes give the chip's top-level owner what is needed to place, supply, clock and time it.
 Ports and their function are in the Silverweed-SIC interface specification, and the floorplan is
 derived in the Silverweed-SIC specification, section Floorplan and clocking.
@@ -83,19 +85,19 @@ joins them with its own M9 straps or with bumps above them. Signals never use M8
 
 The specification limits the static drop to 3% of the supply on each rail, from the supply to the
 cells. The block's own share, with ideal supplies at its M9 pins, is given below. The top's grid and
-bumps therefore have about 2.0% of the supply left down to the block's pins.
+bumps therefore have 1.86% of the supply left down to the block's pins.
 
 ==========================================  =========================
 figure                                      value
 ==========================================  =========================
-static drop, worst rail (estimate)          0.99% (6.93 mV at 0.70 V)
-block power at TT (estimate)                194.4 mW
+static drop, worst rail (estimate)          1.14% (7.99 mV at 0.70 V)
+block power at TT (estimate)                193.5 mW
 of which macros (estimate)                  146.9 mW
-share left for the top                      2.0% of the supply
+share left for the top                      1.86% of the supply
 ==========================================  =========================
 
-These figures come from sign-off's power and drop checks on the routed 13-tap layout, with the
-testbench's sustained workload as activity. The macro abstracts carry no power of their own, so we
+These figures come from the whole sign-off run on the routed 13-tap layout (80,870 placed cells),
+with the testbench's sustained workload as activity. The macro abstracts carry no power of their own, so we
 assume 1.5 mW for each SRAM macro as the requirements state. Every figure that includes the macros
 is therefore an estimate.
 
@@ -111,14 +113,14 @@ timing views' clock arcs also include.
 ==================================  ==========  ==========  ==========
 figure                              SS          TT          FF
 ==================================  ==========  ==========  ==========
-``clk_smp`` mean arrival at flops   359.5 ps    257.8 ps    200.2 ps
+``clk_smp`` mean arrival at flops   356.8 ps    255.9 ps    198.9 ps
 ``clk_cfg`` mean arrival at flops   217.2 ps    151.9 ps    115.2 ps
-skew at the flops                   40.4 ps
-skew at the port registers          19.7 ps
-clock pin slew at TT                25.7 ps
+skew at the flops                   40.7 ps
+skew at the port registers          19.8 ps
+clock pin slew at TT                25.3 ps
 ==================================  ==========  ==========  ==========
 
-The arrivals and skews are sign-off's clock figures for the routed 13-tap layout. The flow's own
+The arrivals and skews come from the same whole sign-off run. The flow's own
 clock report on the current ECO stage gives 222.1 ps of insertion delay and 65.5 ps of spread
 between the earliest and latest ``clk_smp`` flop at SS, without derates and with the macros'
 pins left out.

@@ -449,8 +449,8 @@ aspect ratio                    2.14
 ==============================  ==================
 
 Repair, the clock tree and hold buffers raise the cell area to about 12,000 um2, so the routed
-block stands at 64.0% (the flow's clock report on the ECO stage) and sign-off measured 64.4% on the
-routed 13-tap layout.
+block stands at 64.0% (the flow's clock report on the ECO stage). The whole sign-off run of the
+routed 13-tap layout measured 64.5%.
 
 Macro field
 ~~~~~~~~~~~
@@ -534,8 +534,8 @@ M5       0.12 um      2.16 um     over each macro, joining its M4 supply
                                   bars to the core's M6 straps
 =======  ===========  ==========  =========================================
 
-Sign-off measured a static drop of 0.99% on the worst rail with ideal supplies at the M9 pins, an
-estimate that rests on 1.5 mW for each SRAM macro.
+The whole sign-off run measured a static drop of 1.14% on the worst rail with ideal supplies at the
+M9 pins, an estimate that rests on 1.5 mW for each SRAM macro.
 
 Clock tree
 ~~~~~~~~~~
@@ -555,11 +555,11 @@ register leaves.
 ===========================  ==========  ==========
 figure (sign-off, SS)        clk_smp     clk_cfg
 ===========================  ==========  ==========
-mean arrival at flops        359.5 ps    217.2 ps
+mean arrival at flops        356.8 ps    217.2 ps
 ===========================  ==========  ==========
 
-Across both clocks sign-off measured 40.4 ps of skew at the flops, 19.7 ps at the port registers
-and 25.7 ps of clock pin slew at typical, on the routed 13-tap layout.
+Across both clocks the whole sign-off run measured 40.7 ps of skew at the flops, 19.8 ps at the
+port registers and 25.3 ps of clock pin slew at typical, on the routed 13-tap layout.
 
 Scan chains
 ~~~~~~~~~~~
