@@ -1,0 +1,66 @@
+Runs
+====
+
+We keep one row for every run that decided something. A run is named by its record below and by the
+commits of its RTL and layout flow. Setup is the sign-off figure at SS in the functional mode and
+hold the worst sign-off figure at FF, both on extracted parasitics, unless a figure is marked as the
+router's estimate. Power and IR drop rest on the assumed 1.5 mW per SRAM macro, and every path that
+touches a macro is timed with the macro's typical-only views, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - taps
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area / utilisation
+     - placed cells
+   * - r1_trial_16_taps
+     - RTL as at 3ec4d80, flow of ead1740 and 869a435
+     - 16
+     - routed and written as GDS, sign-off of timing, decks and power in parts
+     - +4.9 ps (router's estimate -14.3 ps)
+     - 0 (router's estimate -0.32 ns)
+     - +8.1 ps
+     - not kept
+     - 0 router violations, deck passed
+     - 13,576 um² of cells, 64.8%
+     - 91,208
+   * - r2_13_taps
+     - cde89cd, flow of 95120a1 and 14309f5
+     - 13
+     - routed, sign-off of timing, grid, routing and power in parts
+     - +24.5 ps
+     - 0
+     - +2.0 ps
+     - 0
+     - 0 router violations, deck not run
+     - 12,072 um² of cells, 64.5%
+     - 80,870
+   * - r3_first_signoff
+     - 8f63205, on the layout of r2_13_taps
+     - 13
+     - whole sign-off, 28 checks passed, record check failed
+     - +24.5 ps
+     - 0
+     - +2.0 ps
+     - not reported
+     - 0 violations, 87,366 markers in stock rules not judged
+     - 12,072 um² of cells, 64.5%
+     - 80,870
+
+The records are:
+
+- r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
+  slew, the shift-mode crossings and the scan port buffers.
+- r2_13_taps, the 13-tap build, with its hold miss of 1.3 ps and its IR drop miss of 3.0047%.
+- r3_first_signoff, the first whole sign-off run, which passed every check but the run record.
+
+Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
+figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
