@@ -417,6 +417,16 @@ Thirteen taps come nearest to 82,000, so ``N_TAPS`` is 13. Every tap serves the 
 choice removes function rather than adding filler. An odd count also makes every tap part of the
 DLL's symmetric set.
 
+The routed 13-tap block has 80,870 placed instances (run ``r3_first_signoff``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cde89cd, with 13 taps. Bench, coverage (98.7% of lines, 97.0% of
+branches) and mutants passed on it, and the outline in section Floorplan and clocking is derived
+from its synthesized area. A later RTL change needs a reason from a report, a review or a failing
+test, and then goes through the same runs.
+
 Pass-through bus
 ----------------
 
