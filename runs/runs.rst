@@ -55,12 +55,26 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,072 um² of cells, 64.5%
      - 80,870
 
+   * - r4_signoff
+     - 447f86e, built from an empty folder
+     - 13
+     - whole sign-off, SIGNOFF PASS, figures recorded
+     - +17.5 ps
+     - 0
+     - +3.1 ps
+     - not reported
+     - 0 violations, 87,771 markers in stock rules not judged
+     - 11,996 um² of cells, 64.4%
+     - 80,383
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
   slew, the shift-mode crossings and the scan port buffers.
 - r2_13_taps, the 13-tap build, with its hold miss of 1.3 ps and its IR drop miss of 3.0047%.
 - r3_first_signoff, the first whole sign-off run, which passed every check but the run record.
+- r4_signoff, the whole sign-off run of the rebuilt block with the new scan chain ends and the ECO
+  stage, which gave SIGNOFF PASS.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
