@@ -8,35 +8,35 @@ unsigned.
 Ports
 -----
 
-==================  =====  ======  =========  ==================================================
-port                dir    edge    clock      meaning
-==================  =====  ======  =========  ==================================================
-``clk_smp``         in     south              sample clock, 1.10 GHz
-``rst_smp_n``       in     south              ``clk_smp`` reset, active low, asynchronous
-``clk_cfg``         in     south              register clock, 125 MHz
-``rst_cfg_n``       in     south              ``clk_cfg`` reset, active low, asynchronous
-``rx_tdata[23:0]``  in     west    clk_smp    receive sample ``{Q, I}``, 12 bits each, signed
-``rx_tvalid``       in     west    clk_smp    receive beat
-``rx_tready``       out    west    clk_smp    1 except in ``clk_smp`` reset
-``tx_tdata[15:0]``  in     west    clk_smp    transmit sample ``{Q, I}``, 8 bits each, signed
-``tx_tvalid``       in     west    clk_smp    transmit beat
-``tx_tready``       out    west    clk_smp    1 except in ``clk_smp`` reset
-``out_tdata[23:0]`` out    east    clk_smp    cancelled sample ``{Q, I}``, 12 bits each, signed
-``out_tvalid``      out    east    clk_smp    output beat
-``out_tready``      in     east    clk_smp    output beat taken
-``pass_in[191:0]``  in     west    clk_smp    pass-through bus in
-``pass_out[191:0]`` out    east    clk_smp    pass-through bus out, two cycles later
-``cfg_req``         in     south   clk_cfg    register access request
-``cfg_we``          in     south   clk_cfg    1 for a write
-``cfg_addr[7:0]``   in     south   clk_cfg    byte address
-``cfg_wdata[31:0]`` in     south   clk_cfg    write data
-``cfg_ack``         out    south   clk_cfg    access done, one cycle
-``cfg_rdata[31:0]`` out    south   clk_cfg    read data, valid with ``cfg_ack``
-``scan_en``         in     south   shift      scan shift enable
-``test_mode``       in     south   shift      clock-gate test enable
-``scan_in[15:0]``   in     south   shift      scan chain inputs
-``scan_out[15:0]``  out    south   shift      scan chain outputs
-==================  =====  ======  =========  ==================================================
+====================  =====  ======  =========  ==================================================
+port                  dir    edge    clock      meaning
+====================  =====  ======  =========  ==================================================
+``clk_smp``           in     south              sample clock, 1.10 GHz
+``rst_smp_n``         in     south              ``clk_smp`` reset, active low, asynchronous
+``clk_cfg``           in     south              register clock, 125 MHz
+``rst_cfg_n``         in     south              ``clk_cfg`` reset, active low, asynchronous
+``rx_tdata[23:0]``    in     west    clk_smp    receive sample ``{Q, I}``, 12 bits each, signed
+``rx_tvalid``         in     west    clk_smp    receive beat
+``rx_tready``         out    west    clk_smp    1 except in ``clk_smp`` reset
+``tx_tdata[15:0]``    in     west    clk_smp    transmit sample ``{Q, I}``, 8 bits each, signed
+``tx_tvalid``         in     west    clk_smp    transmit beat
+``tx_tready``         out    west    clk_smp    1 except in ``clk_smp`` reset
+``out_tdata[23:0]``   out    east    clk_smp    cancelled sample ``{Q, I}``, 12 bits each, signed
+``out_tvalid``        out    east    clk_smp    output beat
+``out_tready``        in     east    clk_smp    output beat taken
+``pass_in[191:0]``    in     west    clk_smp    pass-through bus in
+``pass_out[191:0]``   out    east    clk_smp    pass-through bus out, two cycles later
+``cfg_req``           in     south   clk_cfg    register access request
+``cfg_we``            in     south   clk_cfg    1 for a write
+``cfg_addr[7:0]``     in     south   clk_cfg    byte address
+``cfg_wdata[31:0]``   in     south   clk_cfg    write data
+``cfg_ack``           out    south   clk_cfg    access done, one cycle
+``cfg_rdata[31:0]``   out    south   clk_cfg    read data, valid with ``cfg_ack``
+``scan_en``           in     south   shift      scan shift enable
+``test_mode``         in     south   shift      clock-gate test enable
+``scan_in[15:0]``     in     south   shift      scan chain inputs
+``scan_out[15:0]``    out    south   shift      scan chain outputs
+====================  =====  ======  =========  ==================================================
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. Chain 15 is clocked by ``clk_cfg``,
 chains 0 to 14 by ``clk_smp``.

@@ -195,18 +195,18 @@ Adaptation delay
 From a sample leaving the Farrow interpolator to the tap update that uses its error is 12 cycles,
 within the requirement's bound of 12.
 
-==============================================  =======
-step                                            cycles
-==============================================  =======
-rotator (multiply, add, round)                  3
-tap products (two-stage multipliers)            2
-adder tree and round                            3
-subtract and saturate                           1
-quantize (with ``STEP``), first fan-out register  1
-update terms registered at the taps             1
-coefficient accumulate                          1
-total                                           12
-==============================================  =======
+==================================================  =======
+step                                                cycles
+==================================================  =======
+rotator (multiply, add, round)                      3
+tap products (two-stage multipliers)                2
+adder tree and round                                3
+subtract and saturate                               1
+quantize (with ``STEP``), first fan-out register    1
+update terms registered at the taps                 1
+coefficient accumulate                              1
+total                                               12
+==================================================  =======
 
 The update pairs ``Q(e[n])`` with ``z[n-k]``. At the cycle in which ``Q(e[n])`` stands in the
 fan-out register, the z delay line has moved on by the registers from the multiplier input to that
