@@ -272,8 +272,9 @@ recentre       28.3 dB      n = 3712   -0.23 sample
 gaps           22.6 dB      n = 1024   +0.04 sample
 =============  ===========  =========  =========================  =========================
 
-The bench requires at least 15 dB of suppression, as the ratio of ``RX_POWER`` to ``ERR_POWER``
-cannot show it, through bit-exact agreement with the model, whose generator fails below it.
+The ratio of ``RX_POWER`` to ``ERR_POWER`` cannot show the suppression, because the wanted carrier
+stays in the error. The bench therefore holds the RTL to the model bit for bit, and the generator
+fails a case whose suppression falls below its bar (15 dB for most cases, 25 dB for single_echo).
 
 Delay line
 ----------
@@ -284,11 +285,15 @@ words of four samples, 32,768 samples in all.
 - The write packer collects four transmit samples into a 64-bit word (sample ``j`` in bits
   ``16*(j mod 4) +: 16``, as ``{Q, I}``) and writes it to word address ``w = j / 4`` (13 bits). The
   bank is ``w[4:0]`` and the row ``w[12:5]``, so one macro is enabled per access.
-- The read side fetches whole words ahead of the window into a small prefetch buffer and presents
-  ``x[k-1..k+2]``. It needs one word every four cycles, and at most two in four cycles after
-  ``mu`` wraps upwards.
+- The read side fetches whole words one word ahead of the window. The capture register in each
+  bank's wrapper holds that bank's last word read, so the 32 bank registers serve as the prefetch
+  buffer. The window ``x[k-1..k+2]`` is copied from two of them. The read side needs one word
+  every four cycles, and at most two in four cycles after ``mu`` wraps upwards.
 - A write and a read can meet on one bank in one cycle. The write takes the bank and the read
   goes in the next cycle. The prefetch depth covers this loss, so the window never waits.
+- Reads are correct for any delay from ``c + 8`` samples (14 with 13 taps) to above ``D_MAX``, so
+  ``D_MIN`` leaves a margin of 50 samples at the bottom and at least 63 at the top. These bounds
+  were found by a unit simulation of the read side over the whole range, not by proof.
 - Words not written since the end of the last ``clk_smp`` reset read as zero. A fill counter of
   written samples marks them, so neither the replica nor the taps ever see unknown data.
 - The macro's model is the project's own (plain overwrite, old word on a read during a write,
