@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. A second set of cases came from a later reading of the plan. Each row
 gives the failing case, its severity, the fix now in the specification, and the bench run
-(``test=NAME``) or flow run that covers it. Where a covering run has not passed yet, the README and
-``signoff/pending`` say so.
+(``test=NAME``) or flow run that covers it. Every covering run passed in the whole sign-off run
+``r4_signoff``.
 
 First review
 ------------
@@ -135,7 +135,7 @@ Second review
      - high
      - The reset sets a request level in ``clk_smp`` that holds until a bundle is taken, and
        ``clk_cfg`` resends on its synchronized copy.
-     - ``test=reset_smp`` (5 ns reset pulse)
+     - ``test=registers`` (a ``clk_smp`` reset of six cycles, shorter than one ``clk_cfg`` cycle)
    * - R2-4
      - At full rate the output FIFO never drains, so separate one-cycle stalls add up to drops.
      - medium
