@@ -10,7 +10,7 @@ SIGNOFF_CONFIG ?= signoff/sic.toml
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
+.PHONY: tap-report all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
 	checks scan-shift four-state vt-report equivalence clock-report handoff signoff ci clean-flow FORCE
 all: place
 
@@ -137,7 +137,18 @@ clock-report: $(LAST).def
 	KIT_TCL=$(KIT)/kit.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report/clock.csv \
 		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
-checks: scan-shift four-state vt-report equivalence clock-report
+# The accumulate cycle of the taps (design review DR-6), at placement and on
+# the routed layout with its extracted parasitics.
+TAP_REPORT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=4 FLOW_CORNERS=SS FLOW_SDC=constraints/func.sdc \
+	FLOW_NETLIST= FLOW_OUTPUT=
+tap-report: $(FLOW)/7_place.odb $(LAST).odb
+	@mkdir -p $(CHECKS)/tap_update
+	$(TAP_REPORT_ENV) FLOW_TREE_BUILT=0 FLOW_INPUT=$(FLOW)/7_place.odb CHECK_SPEF= \
+		CHECK_REPORT=$(CHECKS)/tap_update/place_paths.txt $(PLACE_AND_ROUTE) scripts/tap_update_paths.tcl
+	$(TAP_REPORT_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT=$(LAST).odb CHECK_SPEF=$(LAST).spef \
+		CHECK_REPORT=$(CHECKS)/tap_update/paths.txt $(PLACE_AND_ROUTE) scripts/tap_update_paths.tcl
+
+checks: scan-shift four-state vt-report equivalence clock-report tap-report
 
 # HAND-OFF VIEWS
 # Timing views and SPEF are written one corner a session, from constraints

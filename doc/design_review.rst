@@ -61,7 +61,8 @@ First review
      - medium
      - ``STEP`` is added to the exponent before the fan-out register, the shifted terms are
        registered at the tap, and the accumulate cycle holds one 3:2 stage and one 24-bit add.
-     - placed timing at SS, worst tap-update path in the run record
+     - ``make tap-report``: worst tap-update path +37.3 ps placed and +75.6 ps routed at SS (run
+       record ``r4_signoff``)
    * - DR-7
      - A write acknowledged only after ``clk_smp`` answers never completes with ``rst_smp_n``
        held, and a toggle handshake loses a refetch after an even number of transfers.
