@@ -42,12 +42,12 @@ The worst path of the taps' accumulate cycle (design review DR-6), from ``make t
 same build, ends at a coefficient register of tap 9 and meets the clock with room to spare. The
 worst path of the whole block at placement, before any repair and with ideal clocks, was -135.7 ps.
 
-==============================  ==========================================  ===========
-layout                          worst tap-update path                       slack, SS
-==============================  ==========================================  ===========
-placed, estimated wires         ``g_tap[1] weight_i[2]`` to ``weight_i[2]``   +37.3 ps
-routed, extracted parasitics    ``g_tap[9] term_qq[0]`` to ``weight_i[9]``    +75.6 ps
-==============================  ==========================================  ===========
+=============================  ==============================================  ===========
+layout                         worst tap-update path                           slack, SS
+=============================  ==============================================  ===========
+placed, estimated wires        ``g_tap[1] weight_i[2]`` to ``weight_i[2]``     +37.3 ps
+routed, extracted parasitics   ``g_tap[9] term_qq[0]`` to ``weight_i[9]``      +75.6 ps
+=============================  ==============================================  ===========
 
 What the run leaves unchecked is said in its notes. The DRC deck ran on a sample of 119 of the 595
 windows. LVS traced metal and vias to the cells' pins without device extraction, and took the
