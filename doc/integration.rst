@@ -2,9 +2,9 @@ Silverweed-SIC integration notes
 ================================
 
 Silverweed-SIC is one flat hardened block, top module ``sic``, on ASAP7 with RVT and LVT cells only.
-It holds 32 ``fakeram_256x64`` macros and about 80,900 placed cells on a die of 346.03 x 162.00 um.
-The whole sign-off run of the routed 13-tap layout met setup by 24.5 ps at SS and hold by 2.0 ps at
-FF, and failed only its run record.
+It holds 32 ``fakeram_256x64`` macros and about 80,400 placed cells on a die of 346.03 x 162.00 um.
+The whole sign-off run ``r4_signoff`` passed, with setup met by 17.5 ps at SS and hold by 3.1 ps at
+FF.
 These notes give the chip's top-level owner what is needed to place, supply, clock and time it.
 Ports and their function are in the Silverweed-SIC interface specification, and the floorplan is
 derived in the Silverweed-SIC specification, section Floorplan and clocking.
@@ -85,18 +85,18 @@ joins them with its own M9 straps or with bumps above them. Signals never use M8
 
 The specification limits the static drop to 3% of the supply on each rail, from the supply to the
 cells. The block's own share, with ideal supplies at its M9 pins, is given below. The top's grid and
-bumps therefore have 1.86% of the supply left down to the block's pins.
+bumps therefore have 1.84% of the supply left down to the block's pins.
 
 ==========================================  =========================
 figure                                      value
 ==========================================  =========================
-static drop, worst rail (estimate)          1.14% (7.99 mV at 0.70 V)
-block power at TT (estimate)                193.5 mW
+static drop, worst rail (estimate)          1.16% (8.15 mV at 0.70 V)
+block power at TT (estimate)                193.4 mW
 of which macros (estimate)                  146.9 mW
-share left for the top                      1.86% of the supply
+share left for the top                      1.84% of the supply
 ==========================================  =========================
 
-These figures come from the whole sign-off run on the routed 13-tap layout (80,870 placed cells),
+These figures come from the whole sign-off run on the routed 13-tap layout (80,383 placed cells, run ``r4_signoff``),
 with the testbench's sustained workload as activity. The macro abstracts carry no power of their own, so we
 assume 1.5 mW for each SRAM macro as the requirements state. Every figure that includes the macros
 is therefore an estimate.
@@ -113,11 +113,11 @@ timing views' clock arcs also include.
 ==================================  ==========  ==========  ==========
 figure                              SS          TT          FF
 ==================================  ==========  ==========  ==========
-``clk_smp`` mean arrival at flops   356.8 ps    255.9 ps    198.9 ps
-``clk_cfg`` mean arrival at flops   217.2 ps    151.9 ps    115.2 ps
-skew at the flops                   40.7 ps
-skew at the port registers          19.8 ps
-clock pin slew at TT                25.3 ps
+``clk_smp`` mean arrival at flops   343.7 ps    246.8 ps    191.6 ps
+``clk_cfg`` mean arrival at flops   218.3 ps    152.6 ps    115.7 ps
+skew at the flops                   40.4 ps
+skew at the port registers          19.0 ps
+clock pin slew at TT                26.8 ps
 ==================================  ==========  ==========  ==========
 
 The arrivals and skews come from the same whole sign-off run. The flow's own

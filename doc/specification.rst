@@ -422,7 +422,7 @@ Thirteen taps come nearest to 82,000, so ``N_TAPS`` is 13. Every tap serves the 
 choice removes function rather than adding filler. An odd count also makes every tap part of the
 DLL's symmetric set.
 
-The routed 13-tap block has 80,870 placed instances (run ``r3_first_signoff``).
+The routed 13-tap block has 80,383 placed instances (run ``r4_signoff``).
 
 RTL freeze
 ~~~~~~~~~~
@@ -464,8 +464,8 @@ aspect ratio                    2.14
 ==============================  ==================
 
 Repair, the clock tree and hold buffers raise the cell area to about 12,000 um2, so the routed
-block stands at 64.0% (the flow's clock report on the ECO stage). The whole sign-off run of the
-routed 13-tap layout measured 64.5%.
+block stands at 64.0% (the flow's clock report on the ECO stage). The whole sign-off run
+``r4_signoff``, which counts taps too, measured 64.4%.
 
 Macro field
 ~~~~~~~~~~~
@@ -549,7 +549,7 @@ M5       0.12 um      2.16 um     over each macro, joining its M4 supply
                                   bars to the core's M6 straps
 =======  ===========  ==========  =========================================
 
-The whole sign-off run measured a static drop of 1.14% on the worst rail with ideal supplies at the
+The whole sign-off run ``r4_signoff`` measured a static drop of 1.16% on the worst rail with ideal supplies at the
 M9 pins, an estimate that rests on 1.5 mW for each SRAM macro.
 
 Clock tree
@@ -570,11 +570,11 @@ register leaves.
 ===========================  ==========  ==========
 figure (sign-off, SS)        clk_smp     clk_cfg
 ===========================  ==========  ==========
-mean arrival at flops        356.8 ps    217.2 ps
+mean arrival at flops        343.7 ps    218.3 ps
 ===========================  ==========  ==========
 
-Across both clocks the whole sign-off run measured 40.7 ps of skew at the flops, 19.8 ps at the
-port registers and 25.3 ps of clock pin slew at typical, on the routed 13-tap layout.
+Across both clocks the whole sign-off run ``r4_signoff`` measured 40.4 ps of skew at the flops,
+19.0 ps at the port registers and 26.8 ps of clock pin slew at typical.
 
 Scan chains
 ~~~~~~~~~~~
