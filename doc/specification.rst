@@ -448,8 +448,11 @@ The outline follows from the specification's utilization of 62%, counted as stan
 macros over the core, taps and fill aside. Synthesis gives the cell area, with every flop counted
 at the size of the scan flop that replaces it. The core height is set by the macro field (three rows
 of 42 um macros and two horizontal channels of about 16 um), rounded to 2.16 um, the least common
-step of the 0.27 um rows and the 0.048 um M4 tracks. The width then gives 62%. The figures are the
-floorplan stage's of the 13-tap build.
+step of the 0.27 um rows and the 0.048 um M4 tracks. The width, a multiple of 0.432 um, then gives
+62%. The figures were derived once, from the netlist of the RTL freeze, and are frozen with it: the
+floorplan script sets the core to 791 x 0.432 um by 73 x 2.16 um and only reports the utilization
+that a later netlist gives, so a netlist change cannot move the outline. The die area of
+56,057 um2 is a goal of the sign-off limits (55,980 to 56,130 um2).
 
 ==============================  ==================
 figure                          value

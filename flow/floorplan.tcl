@@ -1,8 +1,9 @@
 source flow/setup.tcl
 
 # CELL AREA
-# The width follows the synthesized cell area, with every flop counted at the
-# size of its scan twin, which replaces it before placement.
+# The synthesized cell area, with every flop counted at the size of its scan
+# twin, which replaces it before placement; it is reported against the frozen
+# outline below.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,17 +24,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Three rows of macros stand flush with the south and north core edges, with two
+# The outline is frozen with the RTL (specification, section Floorplan and
+# clocking, Outline): it was derived once from the frozen netlist's area at 62%
+# utilization and is not derived again, so a later netlist cannot move it. Three
+# rows of macros stand flush with the south and north core edges, with two
 # horizontal channels between them. Heights are multiples of 2.16 um, the least
-# common step of the 0.27 um rows and the 0.048 um M4 tracks, so that every
-# macro row starts on a row edge and its pins land on tracks.
+# common step of the 0.27 um rows and the 0.048 um M4 tracks, and the width a
+# multiple of 0.432 um, so that rows and tracks start on the core edges.
 set grid 2.16
-set macro_height 42.0
-set channel_target 16.0
-set utilization 0.62
 set margin $grid
-set core_height [expr {round((3 * $macro_height + 2 * $channel_target) / $grid) * $grid}]
-set core_width [expr {ceil(($cell_area + $macro_area) / ($utilization * $core_height) / 0.432) * 0.432}]
+set core_width [expr {791 * 0.432}]
+set core_height [expr {73 * $grid}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $kit_site \

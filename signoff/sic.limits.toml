@@ -99,3 +99,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_cycle"  # sustained workload, one complex sample per cycle
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at 62% utilization, fixed at RTL freeze: 346.03 x 162.00 um
+min = 55980
+max = 56130
