@@ -23,7 +23,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization, so that the other wires
 # stay valid.
@@ -55,12 +55,12 @@ filler_placement $kit_fill_cells
 global_connect
 check_placement
 
+save_stage
+write_def $output.def
+
 # REPORTS
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $output.spef
-foreach corner $corners { read_spef -corner [string tolower $corner] $output.spef }
+extract $output.def $output.spef
+annotate $output.spef
 lassign [violations] setup hold slew capacitance
 puts "eco: after repair setup $setup ps, hold $hold ps, $slew slew and $capacitance capacitance violations"
 reports eco
-save_stage
-write_def $output.def
