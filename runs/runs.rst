@@ -66,6 +66,17 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 0 violations, 87,771 markers in stock rules not judged
      - 11,996 um² of cells, 64.4%
      - 80,383
+   * - r6_hold
+     - e45ad5b, ECO stage on the routed layout built at 592c680
+     - 13
+     - ECO stage, sign-off of slack and electrical
+     - +17.5 ps
+     - 0
+     - +12.7 ps
+     - not reported
+     - 0 router violations, deck not run
+     - not run (router's figure +0.3% in the ECO stage)
+     - not run (1,139 hold buffers added in the ECO stage)
 
 The records are:
 
@@ -75,6 +86,8 @@ The records are:
 - r3_first_signoff, the first whole sign-off run, which passed every check but the run record.
 - r4_signoff, the whole sign-off run of the rebuilt block with the new scan chain ends and the ECO
   stage, which gave SIGNOFF PASS.
+- r6_hold, which found why the flow's hold margin did not reach sign-off and moved the ECO stage
+  onto sign-off's extraction.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
