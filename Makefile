@@ -126,8 +126,9 @@ four-state: $(CHECKS)/netlist.v $(FLOW)/synth/sic.v
 	tools/four_state.sh $(CHECKS)/four_state synth $(FLOW)/synth/sic.v
 	tools/four_state.sh $(CHECKS)/four_state route $(CHECKS)/netlist.v
 
-vt-report: $(LAST).def $(LAST).gds
-	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(LAST).gds --out $(CHECKS)/vt_report
+vt-report: $(LAST).def $(LAST).gds $(CHECKS)/netlist.v
+	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(LAST).gds --netlist $(CHECKS)/netlist.v \
+		--lef $(KIT)/lef/*.lef --out $(CHECKS)/vt_report
 
 equivalence: $(CHECKS)/netlist.v
 	tools/equivalence.sh $< $(CHECKS)/equivalence
