@@ -153,23 +153,40 @@ checks: scan-shift four-state vt-report equivalence clock-report tap-report
 
 # HAND-OFF VIEWS
 # Timing views and SPEF are written one corner a session, from constraints
-# without set_driving_cell.
+# without set_driving_cell. HANDOFF_RUN names the run in the manifest.
 VIEW_CORNERS := SS TT FF
-handoff: $(LAST).gds $(CHECKS)/netlist.v
+HANDOFF_RUN ?= unnamed
+FLOW_LIBRARY = Makefile design.json kit/make_kit.py tools/tools.mk tools/synth.tcl scripts/write_gds.py \
+	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc)
+handoff: $(LAST).gds $(LAST).odb $(CHECKS)/netlist.v
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/sdc/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 		KIT_TCL=$(KIT)/kit.tcl VIEW_CORNER=$$corner VIEW_DB=$(LAST).odb VIEW_SDC=$(HANDOFF)/sdc/func_views.sdc \
-		VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+		VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(LAST).gds $(HANDOFF)/sic.gds
 	cp $(CHECKS)/netlist.v $(HANDOFF)/sic.v
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
-	@for view in sic.gds sic.lef sic.v $(foreach c,$(VIEW_CORNERS),sic_$(c).lib sic_$(c).spef); do \
+	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(HANDOFF)/sic.gds --netlist $(HANDOFF)/sic.v \
+		--lef $(KIT)/lef/*.lef --out $(HANDOFF)/vt > $(HANDOFF)/logs/vt_report.log 2>&1 \
+		|| { cat $(HANDOFF)/logs/vt_report.log; exit 1; }
+	tar --sort=name --mtime=@0 --owner=0 --group=0 --numeric-owner -cf - $(FLOW_LIBRARY) | gzip -n > $(HANDOFF)/sic_flow.tar.gz
+	@for view in sic.gds sic.lef sic.v vt/vt.txt sic_flow.tar.gz sdc/func.sdc sdc/shift.sdc sdc/func_views.sdc \
+		$(foreach c,$(VIEW_CORNERS),sic_$(c).lib sic_$(c).spef); do \
 		[ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view is missing"; exit 1; }; done
-	ls -l $(HANDOFF)
+	@{ echo "run: $(HANDOFF_RUN)"; \
+	  echo "commit: $$(git rev-parse HEAD)"; \
+	  if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then echo "tree: dirty"; \
+	    git status --porcelain --untracked-files=no | sed 's/^/  /'; else echo "tree: clean"; fi; \
+	  echo "layout: $$(sha256sum $(LAST).odb)"; \
+	  echo "written: $$(date -u +%Y-%m-%dT%H:%M:%SZ) by make handoff"; \
+	  echo; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
+	} > $(HANDOFF)/MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's checks.

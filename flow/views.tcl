@@ -2,13 +2,13 @@ source $::env(KIT_TCL)
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
 
-# One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output and hide hold misses at the top.
+# One corner a session, so that no view can take another corner's delays,
+# which would hide hold misses at the top.
 foreach library [concat $kit_libs($corner) $kit_macro_lib] { read_liberty $library }
 read_db $::env(VIEW_DB)
 
-# The constraints come without set_driving_cell, whose cell would be counted
-# into every arc of the view.
+# The constraints come without set_driving_cell, so that its cell can never
+# enter the view's arcs.
 set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
