@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: tap-report all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
-	checks scan-shift four-state vt-report equivalence clock-report handoff signoff ci clean-flow FORCE
+	checks scan-shift four-state vt-report equivalence clock-report handoff view-check signoff ci clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -187,6 +187,13 @@ handoff: $(LAST).gds $(LAST).odb $(CHECKS)/netlist.v
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
 	} > $(HANDOFF)/MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# The views timed in a wrapper against the routed block, and the LEF against
+# the layout, after make handoff.
+VIEW_CHECK ?= $(CHECKS)/view_check
+view-check: $(LAST).def
+	$(PYTHON_EXE) scripts/view_check.py --views $(HANDOFF) --def $(LAST).def --kit $(KIT)/kit.tcl \
+		--corners SS FF --threads 4 --out $(VIEW_CHECK)
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's checks.
