@@ -27,7 +27,8 @@ set scan_controls_free 1
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize -effort medium
+# The stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort medium -stages $report_dir/stages
 report_results > $report_dir/results.txt
 report_cell_usage > $report_dir/cell_usage.txt
 report_estimate -path_count 20 > $report_dir/estimate.txt
