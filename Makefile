@@ -130,8 +130,12 @@ vt-report: $(LAST).def $(LAST).gds $(CHECKS)/netlist.v
 	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(LAST).gds --netlist $(CHECKS)/netlist.v \
 		--lef $(KIT)/lef/*.lef --out $(CHECKS)/vt_report
 
-equivalence: $(CHECKS)/netlist.v
-	tools/equivalence.sh $< $(CHECKS)/equivalence
+# The RTL is proved against the synthesized netlist, guided by the stages of
+# synthesis, and that netlist against the routed one, register by register.
+equivalence: $(FLOW)/synth/sic.v $(CHECKS)/netlist.v
+	tools/equivalence.sh synth $(FLOW)/synth/sic.v $(FLOW)/synth/stages $(CHECKS)/equivalence/synth
+	tools/equivalence.sh route $(FLOW)/synth/sic.v $(CHECKS)/netlist.v $(CHECKS)/equivalence/route
+
 
 clock-report: $(LAST).def
 	@mkdir -p $(CHECKS)/clock_report
@@ -204,11 +208,23 @@ signoff:
 	$(MAKE) checks
 
 # CI
+# The function checks run beside the layout and its checks, each on its own
+# share of the cores. Both jobs finish, and a failure of either fails CI.
+CI_FUNCTION_CORES ?= 10
+CI_LAYOUT_THREADS ?= 5
+.PHONY: ci-function ci-layout
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
-	$(MAKE) eco
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function
+
+ci-layout:
+	$(MAKE) eco THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) route-check
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/7_place.def --out $(CI)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_THREADS) --early $(FLOW)/7_place.def --out $(CI)/early
 	$(MAKE) check-floorplan four-state scan-shift vt-report equivalence
 
 clean-flow:
