@@ -300,6 +300,39 @@ words of four samples, 32,768 samples in all.
   unknown output in the cycle after a cycle without ``ce_in``), because the kit's model ORs each
   write into the old word. The wrapper captures ``rd_out`` only in the cycle after a read.
 
+Bank access
+~~~~~~~~~~~
+
+Cycles are counted from the end of a ``clk_smp`` reset, the first cycle out of reset being cycle 0,
+and word ``m`` is written in cycle ``4m + 4``, the cycle after its last sample arrives. The read side
+works from the slot at stage 3, whose first window sample ``x[k-1]`` lies in word ``p``. When the
+origin of a restart is at stage 3 it fetches the words ``p``, ``p + 1`` and ``p + 2``. After that it
+fetches the next word ``w`` in the first cycle in which ``p + 2`` equals ``w``, so it stays one word
+ahead of the window. In each cycle a bank's macro is enabled for one of these accesses, or not at
+all:
+
+=============  ==================================================================================
+access         bank ``b`` is enabled in a cycle in which
+=============  ==================================================================================
+write          a word ``m`` with ``m mod 32 = b`` is written
+fetch          the read side fetches a word of bank ``b``, and no write or delayed read takes the
+               bank
+delayed read   a fetch of bank ``b`` lost the bank in the cycle before, and the origin of a restart
+               is not at stage 3
+=============  ==================================================================================
+
+Because a write never takes one bank in two cycles in a row, a fetch that loses the bank is read in
+the next cycle, unless a restart drops it and fetches its own words. No bank is read during a
+``clk_smp`` reset or before the first restart after it.
+
+Between two restarts every word that the read position passes is therefore read once, in ascending
+order, and at a steady delay each bank is read once in 128 cycles. From the end of one ``clk_smp``
+reset to the end of the next, the read counts of the 32 banks differ by at most the number of
+restarts in that time. The total lies between 7/32 and 9/32 of the cycles from the first restart on,
+give or take four reads per restart, because ``D`` moves by less than 1/8 sample per update. The
+testbench counts the reads of every macro and holds each such stretch to these bounds, so an enable
+outside the rule fails the bench even where it only rereads a word that no output uses.
+
 Register file and control transfer
 ----------------------------------
 

@@ -226,6 +226,72 @@ module sic_tb;
     $display("case %s: %0d writes, %0d cycles, %0d beats, %0d final reads", name, writes_count, stim_count, expect_count, final_count);
   endtask
 
+  // BANK READS
+  // A stretch runs from the end of one clk_smp reset to the end of the next. Between two restarts
+  // the read side reads every word it passes once and in order, so the read counts of the 32 banks
+  // differ by at most the number of restarts in the stretch. The total follows from the cycles in
+  // which the read side runs, because D moves by less than 1/8 sample per cycle.
+  localparam int BANKS = 32;
+
+  longint unsigned bank_reads_start [string];
+  bit bank_stretch_open = 1'b0;
+  int bank_stretch_restarts = 0;  // at most this many restarts
+  longint unsigned bank_first_beat = 0;
+  longint unsigned bank_stretch_end = 0;
+  int bank_stretches = 0;
+  longint bank_widest_spread = 0;
+
+  function automatic void check_bank_reads(input longint unsigned end_cycle);
+    longint unsigned reads [string];
+    longint lowest;
+    longint highest;
+    longint total;
+    longint count;
+    longint run_cycles;
+    longint total_low;
+    longint total_high;
+    reads = fakeram_256x64_reads::count;
+    if (reads.size() != BANKS || bank_reads_start.size() != BANKS) begin
+      fail($sformatf("bank reads: %0d macros counted, %0d expected", reads.size(), BANKS));
+      return;
+    end
+    lowest = -1;
+    highest = 0;
+    total = 0;
+    foreach (reads[path]) begin
+      if (!bank_reads_start.exists(path)) begin
+        fail($sformatf("bank reads: macro %s appeared during the run", path));
+        return;
+      end
+      count = longint'(reads[path] - bank_reads_start[path]);
+      total += count;
+      if (lowest < 0 || count < lowest) lowest = count;
+      if (count > highest) highest = count;
+    end
+    bank_stretches++;
+    if (highest - lowest > bank_widest_spread) bank_widest_spread = highest - lowest;
+    if (highest - lowest > longint'(bank_stretch_restarts))
+      fail($sformatf("bank reads: %0d to %0d reads per bank, at most %0d restarts in the stretch", lowest, highest,
+                     bank_stretch_restarts));
+    if (bank_first_beat == 0) begin
+      if (total != 0) fail($sformatf("bank reads: %0d reads in a stretch without a restart", total));
+      return;
+    end
+    run_cycles = longint'(end_cycle) - longint'(bank_first_beat);
+    total_low = (7 * (run_cycles - 8)) / 32 - bank_stretch_restarts - 1;
+    total_high = (9 * (run_cycles + 8)) / 32 + 4 * bank_stretch_restarts + 1;
+    if (total < total_low || total > total_high)
+      fail($sformatf("bank reads: %0d reads in %0d cycles of the read side, %0d to %0d expected", total, run_cycles, total_low,
+                     total_high));
+  endfunction
+
+  function automatic void open_bank_stretch();
+    bank_reads_start = fakeram_256x64_reads::count;
+    bank_stretch_open = 1'b1;
+    bank_stretch_restarts = 3;
+    bank_first_beat = 0;
+  endfunction
+
   // CYCLE ENGINE
   // Every clk_smp input is driven, and every output sampled, at the falling edge. The values seen there
   // are the ones that the next rising edge takes.
@@ -370,6 +436,7 @@ module sic_tb;
     // RESET TRACKING
     if (rst_smp_n === 1'b0) begin
       smp_low_run++;
+      if (smp_low_run == 1) bank_stretch_end = smp_cycle;
       smp_was_low = 1'b1;
       smp_since_release = 0;
       if (smp_low_run >= 3) checks_armed = 1'b1;
@@ -379,6 +446,8 @@ module sic_tb;
         rx_power_model = '0;
         smp_was_low = 1'b0;
         first_ready_cycle = 0;
+        if (bank_stretch_open) check_bank_reads(bank_stretch_end);
+        if (checks_armed) open_bank_stretch();
       end
       smp_low_run = 0;
       smp_since_release++;
@@ -455,6 +524,7 @@ module sic_tb;
     end
     if (accepted) begin
       beats_in++;
+      if (bank_first_beat == 0) bank_first_beat = smp_cycle;
       rx_power_model = power_step(rx_power_model, rx_tdata);
       beat.rx = rx_tdata;
       beat.cycle = 32'(smp_cycle);
@@ -510,6 +580,7 @@ module sic_tb;
   always @(negedge clk_cfg) begin
     if (rst_cfg_n === 1'b0) begin
       cfg_low_run++;
+      if (cfg_low_run == 1) bank_stretch_restarts++;
       cfg_since_release = 0;
       if (cfg_low_run >= 3) cfg_armed = 1'b1;
     end else begin
@@ -526,6 +597,7 @@ module sic_tb;
     int waited;
     bit at_once;
     at_once = cfg_held;
+    if (write && address == ADDR_COARSE) bank_stretch_restarts++;
     if (!cfg_held) @(negedge clk_cfg);
     cfg_req = 1'b1;
     cfg_we = write;
@@ -1026,6 +1098,24 @@ module sic_tb;
     cfg_expect(ADDR_DELAY_EST, DELAY_EST_RESET, "DELAY_EST after a clk_smp reset with the stream idle");
     cfg_expect(ADDR_RX_POWER, 32'h0, "RX_POWER after a clk_smp reset with the stream idle");
 
+    // Three clk_smp resets shorter than a clk_cfg cycle, a third of that cycle apart, so that at least
+    // one is over before clk_cfg samples it. The request level that each leaves set must still start
+    // the resend. STATUS shows the level only after its synchronizer, so the wait for the resend starts
+    // four clk_cfg cycles later, and a beat after it must restart on the written COARSE.
+    for (int phase = 0; phase < 3; phase++) begin
+      @(posedge clk_cfg);
+      #(0.3 + 2.67 * phase);
+      smp_reset_assert();
+      smp_cycles(2);
+      smp_reset_release();
+      repeat (4) @(posedge clk_cfg);
+      wait_idle("short clk_smp reset");
+      random_traffic(1, 100, 0);
+      wait_ns(1000.0);
+      cfg_expect(ADDR_DELAY_EST, 32'd200 * 4096, "DELAY_EST after a short clk_smp reset");
+      cfg_expect(ADDR_FREQ_EST, 32'h00A5C3E1, "FREQ_EST after a short clk_smp reset");
+    end
+
     // The case's own writes and reads, with traffic for the taps
     run_case(case_name);
   endtask
@@ -1346,6 +1436,8 @@ module sic_tb;
       end
       default: test_case_plain();
     endcase
+    if (bank_stretch_open && rst_smp_n === 1'b1) check_bank_reads(smp_cycle);
+    $display("bank reads: %0d stretches checked, widest spread %0d reads", bank_stretches, bank_widest_spread);
     finish_run();
   end
 

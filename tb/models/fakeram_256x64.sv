@@ -1,4 +1,10 @@
 // Simulation model of the 256x64 single-port macro, with plain overwrite on a write.
+
+// Reads of every macro instance by its path, which the testbench holds to the bank read rule
+package fakeram_256x64_reads;
+  longint unsigned count [string];
+endpackage
+
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -9,6 +15,18 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+    fakeram_256x64_reads::count[path] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in !== 1'b1) begin
+      fakeram_256x64_reads::count[path]++;
+    end
+  end
 
   // A write returns the old word. An unknown control or address with ce_in high spoils the
   // whole array, because the macro gives no guarantee for any word then.
