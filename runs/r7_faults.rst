@@ -38,53 +38,60 @@ without ``release = true``. That run took 1,572 s with ``-j 2`` and ended with::
             pass scan_link_cut: the command exited with 2 and printed 'is not stitched'
             pass scan_enable_tied: the command exited with 2 and printed 'chains do not shift as traced'
 
-==========================  ===================================  ==========  =======
-fault                       check                                caught      seconds
-==========================  ===================================  ==========  =======
-vt_slvt_def                 ``make vt-report``                   yes         17
-vt_slvt_gds                 ``make vt-report``                   yes         30
-vt_slvt_netlist             ``make vt-report``                   yes         14
-scan_enable_tied            ``make scan-shift`` (release)        yes         817
-scan_link_cut               ``make scan-shift`` (release)        yes         11
-four_state_chain_end        ``make four-state``                  yes         17
-floorplan_macro_turned      ``make check-floorplan``             not judged  9
-route_drc                   ``make route-check``                 yes         6
-route_setup                 ``make route-check``                 yes         5
-route_unrouted              ``make route-check``                 yes         1
-clock_no_tree               ``make clock-report``                yes         125
-dr1_tap_term                bench ``test=recentre``              yes         243
-dr2_update_offset           bench ``test=single_echo``           yes         251
-dr5_macro_model             bench ``test=workload``              yes         249
-dr5_fill_counter            bench ``test=workload``              no          229
-dr7_write_waits             bench ``test=reset_smp``             yes         242
-dr8_delay_range             bench ``test=clamp``                 yes         240
-r2_1_beat_count             bench ``test=gaps``                  yes         234
-r2_3_reset_level            bench ``test=registers``             no          142
-r2_5_tap_peak               bench ``test=fade``                  yes         125
-==========================  ===================================  ==========  =======
+==========================  ===================================  ====================  =======
+fault                       check                                caught                seconds
+==========================  ===================================  ====================  =======
+vt_slvt_def                 ``make vt-report``                   yes                   17
+vt_slvt_gds                 ``make vt-report``                   yes                   30
+vt_slvt_netlist             ``make vt-report``                   yes                   14
+scan_enable_tied            ``make scan-shift`` (release)        yes                   817
+scan_link_cut               ``make scan-shift`` (release)        yes                   11
+four_state_chain_end        ``make four-state``                  yes                   17
+floorplan_macro_turned      ``make check-floorplan``             not judged            9
+route_drc                   ``make route-check``                 yes                   6
+route_setup                 ``make route-check``                 yes                   5
+route_unrouted              ``make route-check``                 yes                   1
+clock_no_tree               ``make clock-report``                yes                   125
+dr1_tap_term                bench ``test=recentre``              yes                   243
+dr2_update_offset           bench ``test=single_echo``           yes                   251
+dr5_macro_model             bench ``test=workload``              yes                   249
+dr5_fill_counter            bench ``test=workload``              no                    229
+dr7_write_waits             bench ``test=reset_smp``             yes                   242
+dr8_delay_range             bench ``test=clamp``                 yes                   240
+r2_1_beat_count             bench ``test=gaps``                  yes                   234
+r2_3_reset_level            bench ``test=registers``             no, yes at adb7db0    142
+r2_5_tap_peak               bench ``test=fade``                  yes                   125
+==========================  ===================================  ====================  =======
 
 Seconds run from a fault's copy to its verdict, with up to four faults side by side. The clean
-runs that each command and the bench need once came on top: 747 s for the scan shift, 191 s for
-the clock report, 201 s for the whole bench and under 20 s for each other command.
+runs that each command and the bench need once came on top: 747 s for the sc          an shift, 191 s for
+the clock report, 201 s for the whole bench and under 20 s for each other co          mmand.
 
 What failed or stays open:
 
-- ``make check-floorplan`` fails on the clean build, because the floorplan script no longer sets
-  the utilization since the outline was frozen (commit 592c680), and the check still looks for
-  that setting. The floorplan fault can be judged only once the check passes.
-- The fill-counter fault of DR-5 survives every bench run, also in a probe whose macro model
-  started its array from random words (not committed). We take this to mean that no bench run
-  reads a word that was not written since the last ``clk_smp`` reset while the taps adapt, so the
+- ``make check-floorplan`` fails on the clean build, because the floorplan s          cript no longer sets
+  the utilization since the outline was frozen (commit 592c680), and the che          ck still looks for
+  that setting. The floorplan fault can be judged only once the check passes          .
+- The fill-counter fault of DR-5 survives every bench run, also in a probe w          hose macro model
+  started its array from random words (not committed). We take this to mean           that no bench run
+  reads a word that was not written since the last ``clk_smp`` reset while t          he taps adapt, so the
   bench needs a case that does.
-- The R2-3 fault survives every bench run. After its six-cycle ``clk_smp`` reset,
-  ``test=registers`` reads only ``DELAY_EST`` and ``RX_POWER``, which the lost resend does not
-  change, and the next write sends a full bundle anyway. In a probe (not committed), one more read
-  of ``FREQ_EST`` after that reset, expecting the ``FREQ_INIT`` written before it, caught the fault
-  and passed on the unchanged RTL.
-- Not planted: a negative hold report for the route check (the hand-written reports hold
-  +1.10 ps), the per-step clamp of DR-8, and the symmetric tap set of R2-5, which at 13 taps holds
+- The R2-3 fault survived every bench run of this build. After its six-cycle          ``clk_smp`` reset,
+  ``test=registers`` read only ``DELAY_EST`` and ``RX_POWER``, which the los          t resend does not
+  change, and the next write sent a full bundle anyway. Commit adb7db0 added          three short
+  ``clk_smp`` resets to that run, each followed by reads of ``DELAY_EST`` an          d ``FREQ_EST``. A
+  second run of the two missed faults alone, through a scratch copy of the c          onfiguration, on that
+  bench gave::
+
+      FAIL  faults       1 of 2 items passed, 283 s
+              fail dr5_fill_counter: no item of bench:run/test=workload went          from pass to fail
+              pass r2_3_reset_level: caught by bench:run/test=registers: BEN          CH FAIL: 4 errors in test registers, after: ERROR at 17891.217 ns: DELAY_EST after a short clk_smp reset: register 0x24 read 00400000, expected 000c8000
+
+  So R2-3 is now caught, and the fill-counter fault of DR-5 is the one miss           left.
+- Not planted: a negative hold report for the route check (the hand-written           reports hold
+  +1.10 ps), the per-step clamp of DR-8, and the symmetric tap set of R2-5,           which at 13 taps holds
   every tap.
 
-The faults check runs last in a whole run, so the normal set adds about 14 minutes to it. A
-release run plants the scan shift faults as well, which took 26 minutes on their own, so its faults
-take between 26 and 40 minutes, depending on how many of them run side by side.
+The faults check runs last in a whole run, so the normal set adds about 14 m          inutes to it. A
+release run plants the scan shift faults as well, which took 26 minutes on t          heir own, so its faults
+take between 26 and 40 minutes, depending on how many of them run side by si          de.

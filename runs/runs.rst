@@ -80,7 +80,7 @@ touches a macro is timed with the macro's typical-only views, so those figures a
    * - r7_faults
      - 29b1f75, on the layout built at 592c680
      - 13
-     - faults check only, 17 of 20 faults caught
+     - faults check only, 17 of 20 faults caught, 18 on the bench of adb7db0
      - not run
      - not run
      - not run
@@ -100,7 +100,7 @@ The records are:
 - r6_hold, which found why the flow's hold margin did not reach sign-off and moved the ECO stage
   onto sign-off's extraction.
 - r7_faults, the first planted faults of the project's checks and of the design review's fixes, with
-  two bench runs that miss their fault and a floorplan check that fails on the clean build.
+  a bench that misses the fill counter's fault and a floorplan check that fails on the clean build.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
