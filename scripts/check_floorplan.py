@@ -8,6 +8,7 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 UTILIZATION_GROWTH = 0.08
+FROZEN_DIE = (346.032, 162.000)
 HALO_UM = 1.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
@@ -315,8 +316,8 @@ def main():
     utilization = cell_area / core_area
     check(UTILIZATION - 0.02 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
           f"utilization {100 * utilization:.1f}% is off the {100 * UTILIZATION:.0f}% target")
-    setting = re.search(r"set utilization ([0-9.]+)", Path(arguments.flow, "floorplan.tcl").read_text())
-    check(setting and float(setting.group(1)) == UTILIZATION, "the floorplan's utilization setting is not 0.62")
+    check(abs(die_width - FROZEN_DIE[0]) < 0.001 and abs(die_height - FROZEN_DIE[1]) < 0.001,
+          f"die {die_width:.3f} x {die_height:.3f} um is not the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
     # PINS
     for name, (kind, layer, place) in pins.items():
