@@ -67,6 +67,34 @@ puts "place: $placed pass-through flops placed"
 buffer_ports
 global_placement -timing_driven -routability_driven -density 0.60
 
+# INPUT BUFFERS AT THE PINS
+# Global placement pulls each input buffer towards its loads, up to 60 um in
+# from the pin. A hand-off timing view folds that wire into the pin's
+# capacitance, and read the input hold of the block up to 5.7 ps better than
+# the block itself. Each input buffer is therefore moved beside its pin, and
+# the wire to its loads lies behind it, inside the view's arcs.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "place: $moved input buffers moved to their pins"
+
 # SCAN CHAINS
 source scripts/scan_stitch.tcl
 
