@@ -96,6 +96,7 @@ $(LAST).gds: $(LAST).def scripts/write_gds.py
 # Each stage's DEF comes with its database.
 $(FLOW)/9_route.def: $(FLOW)/9_route.odb
 $(LAST).def: $(LAST).odb
+$(LAST).spef: $(LAST).odb
 
 # PICTURE
 picture: $(FLOW)/place.png
@@ -136,7 +137,6 @@ equivalence: $(FLOW)/synth/sic.v $(CHECKS)/netlist.v
 	tools/equivalence.sh synth $(FLOW)/synth/sic.v $(FLOW)/synth/stages $(CHECKS)/equivalence/synth
 	tools/equivalence.sh route $(FLOW)/synth/sic.v $(CHECKS)/netlist.v $(CHECKS)/equivalence/route
 
-
 clock-report: $(LAST).def
 	@mkdir -p $(CHECKS)/clock_report
 	KIT_TCL=$(KIT)/kit.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report/clock.csv \
@@ -162,13 +162,13 @@ VIEW_CORNERS := SS TT FF
 HANDOFF_RUN ?= unnamed
 FLOW_LIBRARY = Makefile design.json kit/make_kit.py tools/tools.mk tools/synth.tcl scripts/write_gds.py \
 	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc)
-handoff: $(LAST).gds $(LAST).odb $(CHECKS)/netlist.v
+handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/sdc/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-		KIT_TCL=$(KIT)/kit.tcl VIEW_CORNER=$$corner VIEW_DB=$(LAST).odb VIEW_SDC=$(HANDOFF)/sdc/func_views.sdc \
-		VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
+		KIT_TCL=$(KIT)/kit.tcl VIEW_CORNER=$$corner VIEW_DB=$(LAST).odb VIEW_SPEF=$(LAST).spef \
+		VIEW_SDC=$(HANDOFF)/sdc/func_views.sdc VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(LAST).gds $(HANDOFF)/sic.gds

@@ -14,10 +14,10 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $out/sic_$corner.spef
-read_spef $out/sic_$corner.spef
+# The ECO stage's extraction, which is sign-off's. The kit has one set of
+# extraction rules, so every corner gets the same file.
+read_spef $::env(VIEW_SPEF)
+file copy -force $::env(VIEW_SPEF) $out/sic_$corner.spef
 
 # VIEWS
 write_timing_model -library_name sic_[string tolower $corner] $out/sic_$corner.lib
