@@ -270,6 +270,38 @@ def case_gaps():
     return case
 
 
+def case_overload():
+    """A strong echo with a large frequency offset, so that the NCO runs through every quadrant several
+    times. The taps converge while the transmit level is low, and then the level rises eightfold, so
+    that the replica saturates on both signs in both components."""
+    origin, quiet, loud, delay, doppler = 500, 5000, 1500, 410.6, 20000
+    lines = origin + quiet + loud
+    rng = np.random.default_rng(29)
+    level = np.where(np.arange(lines) < origin + quiet, 12.0, 96.0)
+    tx_i, tx_q = scenario.to_transmit_samples(scenario.qam_carrier(rng, lines, 400e6) * level, 1.0)
+    transmit = tx_i + 1j * tx_q
+    index = np.arange(lines) - origin
+    gain = 24 * np.exp(0.7j)
+    echo = gain * scenario.delayed(transmit, np.full(lines, delay)) * np.exp(2j * np.pi * doppler / 2 ** 24 * index)
+    quiet_power = float(np.mean(np.abs(echo[origin:origin + quiet]) ** 2))
+    wanted = scenario.qam_carrier(rng, lines, 250e6, 4, offset_hz=80e6) * np.sqrt(quiet_power * 10 ** (-20 / 10))
+    rx_i, rx_q = scenario.receive_samples(echo + wanted + scenario.noise(rng, lines, quiet_power * 10 ** (-35 / 10)))
+    rx_valid = (index >= 0).astype(np.int64)
+    stimulus = scenario.make_stimulus(tx_i, tx_q, np.ones(lines, dtype=np.int64), rx_i, rx_q, rx_valid)
+    registers = Registers(cancel_en=1, adapt_en=1, step=10, coarse=round(delay), freq_init=doppler)
+    case = Case("overload", registers, stimulus, echo)
+    r = case.result.trace["r"][quiet:quiet + loud]
+    depth = suppression(case.result, echo, origin, quiet - 1000, quiet)
+    turns = doppler * (quiet + loud) / 2 ** 24
+    case.figures.update(suppression_quiet_db=depth, nco_turns=turns,
+                        replica_at_limits=int(np.sum((r == 2047) | (r == -2048))))
+    case.expect(depth >= 15, f"echo suppression before the level rises {depth:.1f} dB >= 15 dB")
+    case.expect(turns >= 4, f"the NCO turns at least 4 times ({turns:.1f})")
+    for part, name in ((0, "I"), (1, "Q")):
+        case.expect(np.any(r[:, part] == 2047) and np.any(r[:, part] == -2048), f"replica {name} saturates on both signs")
+    return case
+
+
 def held_at_limit(case, limit, name, settle=500):
     """The tap term returns D to the limit at every sweep end, the error term dithers it in between."""
     fine = np.array(case.result.delay_fine_after[:case.stream], dtype=np.int64)
@@ -518,8 +550,9 @@ class RestartCase:
         tail_length = len(first.result.beats) - self.prefix
         write_hex(folder / "expect.hex", 24, [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in beats])
         write_hex(folder / "final.hex", 40, [address << 32 | (data & 0xFFFFFFFF) for address, data in finals])
-        control = [self.write_line + 1, self.coarse, self.first_line + 1, len(self.cases), self.prefix, tail_length,
-                   len(first.final_entries())]
+        control = [1, len(first.final_entries()), len(self.cases),
+                   self.write_line + 1, 0, 0x10, self.coarse, self.first_line + 1, len(self.cases), self.prefix,
+                   tail_length]
         write_hex(folder / "restart.hex", 32, control)
 
 
@@ -531,28 +564,127 @@ def case_restart():
 
 
 RESTART_CANDIDATES = 64
-def case_restart_far(write_offset=44, delay=1094):
-    """The echo sits on tap 0 with the DLL off, and the restart moves the read position back by one
-    bank cycle, so that the new window's words come from the banks of the old window's words.
 
-    The write line and the delay put the old window of the last beat before the origin on the banks
-    that the restart reads first, for the origin that the testbench's timing gives (31 lines after the
-    write). Another timing needs both chosen again.
-    """
-    origin, before, after = 1100, 2000, 1500
-    stimulus, echo, _ = scene(27, origin + before + after, origin, delay, white=True, doppler_word=30)
-    registers = Registers(cancel_en=1, adapt_en=1, step=9, coarse=delay + CENTRE, freq_init=30)
-    case = RestartCase("restart_far", registers, stimulus, echo, origin + before + write_offset, delay + CENTRE + 128,
-                       RESTART_CANDIDATES, recovers=False)
-    head = origin + before
-    early = sic_model.Stimulus(*(np.asarray(values)[:head] for values in (
-        stimulus.tx_valid, stimulus.tx_i, stimulus.tx_q, stimulus.rx_valid, stimulus.rx_i, stimulus.rx_q)))
-    magnitudes = tap_magnitudes(run(registers, early, N_TAPS, tail=0).taps)
-    others = max(magnitudes[1:])
-    depth = suppression(case.cases[0].result, echo, origin, before - 1000, before)
-    case.figures.update(tap_0=magnitudes[0], next_tap=others, suppression_before_db=depth)
-    case.expect(magnitudes[0] >= 8 * others, "tap 0 18 dB above every other tap before the restart")
-    case.expect(depth >= 20, f"suppression before the restart {depth:.1f} dB >= 20 dB")
+
+# RESTART TRAIN
+SMP_PERIOD_NS = 0.909
+CFG_PERIOD_NS = 8.0
+TRAIN_SPACING = 44
+TRAIN_RESTARTS = 40
+TRAIN_CANDIDATES = 40
+TRAIN_LEAD = 8
+TRAIN_SETTLE = 16
+
+
+class RestartTrain:
+    """COARSE writes every TRAIN_SPACING clk_cfg cycles with the taps frozen. Each origin lands in a
+    window of candidate lines after its write, and with the loops off and no frequency offset a beat
+    depends on the origin of the restart before it only within TRAIN_SETTLE lines of that origin. So
+    every restart has its own short window of candidate beats, and all other beats are common."""
+
+    def __init__(self, name, registers, frozen, stimulus, freeze_write, freeze_line, first_write, coarses):
+        self.name = name
+        self.registers = registers
+        self.frozen = frozen
+        self.stimulus = stimulus
+        self.freeze_write = freeze_write
+        self.origin = stimulus.origin
+        self.coarses = coarses
+        self.checks = []
+        self.figures = {}
+        step = TRAIN_SPACING * CFG_PERIOD_NS / SMP_PERIOD_NS
+        self.writes = [first_write + int(step * number) for number in range(len(coarses))]
+        self.firsts = [line + TRAIN_LEAD for line in self.writes]
+        self.windows = [(first, first + TRAIN_CANDIDATES + TRAIN_SETTLE) for first in self.firsts]
+        self.expect(all(self.windows[number][1] < self.writes[number + 1] for number in range(len(coarses) - 1)),
+                    "candidate windows end before the next write")
+        self.expect(all(stimulus.rx_valid[self.writes[0]:]), "receive beats in every line of the train")
+
+        changes = [(freeze_line, frozen)]
+        self.results = []
+        for offset in range(TRAIN_CANDIDATES):
+            restarts = [(first + offset, coarse) for first, coarse in zip(self.firsts, coarses)]
+            self.results.append(run(registers, stimulus, N_TAPS, tail=200, restart=restarts, changes=changes))
+        first = self.results[0]
+        self.result = first
+        self.beat_lines = [self.origin + n for n in first.beat_index]
+        self.window_of = [next((number for number, (low, high) in enumerate(self.windows) if low <= line < high), -1)
+                          for line in self.beat_lines]
+        common = [tuple(beat for beat, window in zip(result.beats, self.window_of) if window < 0)
+                  for result in self.results]
+        self.expect(len(set(common)) == 1, "beats outside the windows agree for every candidate")
+        self.expect(len({tuple(result.taps) for result in self.results}) == 1, "taps agree for every candidate")
+        distinct = True
+        for number in range(len(coarses)):
+            tails = {tuple(beat for beat, window in zip(result.beats, self.window_of) if window == number)
+                     for result in self.results}
+            distinct = distinct and len(tails) == TRAIN_CANDIDATES
+        self.expect(distinct, f"all {TRAIN_CANDIDATES} candidate windows of each restart differ")
+        self.figures.update(restarts=len(coarses), candidates=TRAIN_CANDIDATES, lines=len(stimulus))
+
+    def expect(self, condition, text):
+        self.checks.append((bool(condition), text))
+
+    def final_entries(self):
+        regs = self.results[0].registers
+        entries = [(0x20, regs["CLAMP"] << 2 | N_TAPS << 8), (0x24, regs["DELAY_EST"]), (0x28, regs["FREQ_EST"]),
+                   (0x34, 0)]
+        for tap in FINAL_TAPS:
+            entries.append((0x18, tap))
+            entries.append((0x38, tap_word(self.results[0].taps[tap])))
+        return entries
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / "writes.hex", 40, [address << 32 | (data & 0xFFFFFFFF)
+                                              for address, data in self.registers.writes()])
+        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, len(self.name)))
+        first = self.results[0]
+        beats = [beat for beat, window in zip(first.beats, self.window_of) if window < 0]
+        ctrl = self.frozen.cancel_en | self.frozen.adapt_en << 1 | self.frozen.dll_en << 2 | self.frozen.fll_en << 3
+        control = [len(self.coarses) + 1, len(self.final_entries()), 1,
+                   self.freeze_write + 1, 0, 0x00, ctrl, 0, 0, 0, 0]
+        for number, coarse in enumerate(self.coarses):
+            window = [index for index, place in enumerate(self.window_of) if place == number]
+            control += [self.writes[number] + 1, TRAIN_SPACING if number else 0, 0x10, coarse, self.firsts[number] + 1,
+                        TRAIN_CANDIDATES, window[0], len(window)]
+            for result in self.results:
+                beats += [result.beats[index] for index in window]
+        write_hex(folder / "expect.hex", 24, [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in beats])
+        write_hex(folder / "final.hex", 40, [address << 32 | (data & 0xFFFFFFFF) for address, data in self.final_entries()])
+        write_hex(folder / "restart.hex", 32, control)
+
+
+def case_restart_far():
+    """The echo sits on tap 0, the taps are frozen in a receive gap, and two runs of forty restarts move
+    the read position back and forth by one bank cycle. The new window's words then come from the
+    banks of the old window's words. The writes lie TRAIN_SPACING clk_cfg cycles apart, which moves the
+    origin by 3.24 cycles against the write counter from one restart to the next, so in each run the
+    window's first word lies in every bank for some origin, whatever the latency of the restart. In
+    the first run COARSE is 5 modulo 128, where a restart that fires in a write cycle loses that word
+    to the write and takes it again later. In the second run COARSE is 37 modulo 128, where no restart
+    loses it."""
+    delay = 1023
+    coarse = delay + CENTRE
+    other = coarse + 32
+    origin, converge, gap = 1100, 2000, 200
+    freeze_write = origin + converge + 10
+    freeze = origin + converge + 100
+    first_write = origin + converge + gap + 100
+    step = TRAIN_SPACING * CFG_PERIOD_NS / SMP_PERIOD_NS
+    lines = first_write + int(step * 2 * TRAIN_RESTARTS) + 200
+    rx_valid = (np.arange(lines) >= origin).astype(np.int64)
+    rx_valid[origin + converge:origin + converge + gap] = 0
+    stimulus, echo, _ = scene(27, lines, origin, delay, white=True, rx_valid=rx_valid)
+    registers = Registers(cancel_en=1, adapt_en=1, step=9, coarse=coarse)
+    frozen = Registers(cancel_en=1, adapt_en=0, step=9, coarse=coarse)
+    coarses = [base + 128 * ((number + 1) % 2) for base in (coarse, other) for number in range(TRAIN_RESTARTS)]
+    case = RestartTrain("restart_far", registers, frozen, stimulus, freeze_write, freeze, first_write, coarses)
+    taps = case.results[0].taps
+    magnitudes = tap_magnitudes(taps)
+    case.figures.update(tap_0=magnitudes[0], next_tap=max(magnitudes[1:]))
+    case.expect(magnitudes[0] >= 8 * max(magnitudes[1:]), "tap 0 18 dB above every other tap")
     return case
 
 
@@ -581,15 +713,27 @@ In ``collisions`` the echo sits on 1,037 samples, where the fetches of the read 
 on one bank, and the error term dithers ``D`` across that sample. So ``mu`` wraps about 300 times,
 several times while the write is on each bank.
 
-In ``restart`` and ``restart_far`` the testbench writes ``COARSE`` in mid-stream, once the line given in ``restart.hex``
-has been streamed. The origin of that restart depends on the clock crossing, so the case has one
-candidate origin for each line of a window after the write. ``restart.hex`` holds the line of the
-write, the ``COARSE`` value, the first candidate line, the number of candidates, the number of beats
-before the first candidate line, the number of beats from it on, and the number of final reads per
-candidate (lines counted from 1). ``restart_far`` moves the read position back by one bank cycle
-with the echo on tap 0. ``expect.hex`` holds the common beats and then the later beats of
-each candidate in turn, and ``final.hex`` the final reads of each candidate in turn. Exactly one
-candidate must match.
+In ``overload`` the echo is 24 times the transmit level and 1.3 MHz off, so the NCO turns several
+times. The taps converge at a low transmit level, and then the level rises eightfold, so that the
+replica saturates on both signs in both components.
+
+In ``restart`` and ``restart_far`` the testbench makes register writes in mid-stream, listed in
+``restart.hex``. The origin of a restart depends on the clock crossing, so each ``COARSE`` write has
+one candidate origin for each line of a window after it, and a window of beats that depend on the
+origin. ``restart.hex`` holds the number of writes, the number of final reads per set and the
+number of sets, and then for each write its line, the ``clk_cfg`` cycles after the write before it
+(0 when the write waits for its line instead), the address, the value, the first candidate line,
+the number of candidates, the first beat of its window and the number of beats in it (lines and
+beats counted from 1 and 0). ``expect.hex`` holds the beats outside every window, and then for
+each window the beats of each candidate in turn. Exactly one candidate of each window must match.
+
+In ``restart`` the window runs to the end of the stream, and ``final.hex`` holds the final reads of
+each candidate in turn. In ``restart_far`` the echo sits on tap 0, a ``CTRL`` write in a receive gap
+freezes the taps, and eighty ``COARSE`` writes, 44 ``clk_cfg`` cycles apart, move the read position
+back and forth by one bank cycle. The new window's words then come from the banks of the old
+window's words, and in each run of forty the origins step through every bank whatever the latency
+of the restart. In the first run a restart that fires in a write cycle loses the window's first
+word to the write, and in the second run none does.
 """
     (CASES / "README.rst").write_text(text)
 
@@ -603,6 +747,7 @@ def main():
         "gaps": case_gaps,
         "clamp": case_clamp_top,
         "clamp_bottom": case_clamp_bottom,
+        "overload": case_overload,
         "reset_smp": lambda: case_reset("reset_smp", 19),
         "reset_cfg": lambda: case_reset("reset_cfg", 20),
         "registers": case_registers,

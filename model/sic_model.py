@@ -117,8 +117,9 @@ class Result:
     trace: dict = field(default_factory=dict)
 
 
-def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
-    """restart is None or (line, coarse), a second restart whose origin is that line."""
+def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None, changes=()):
+    """restart is None, (line, coarse), or a list of such pairs, each a later restart whose origin is
+    that line. changes lists (line, registers) pairs, registers that take effect from that line on."""
     regs = registers
     n_total = len(stimulus)
     origin = stimulus.origin
@@ -154,9 +155,16 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
         clamp_flag = 1
     clamp_index = 0 if clamp_flag else None
     count_start = 0
-    second_origin = None if restart is None else restart[0] - origin
-    if second_origin is not None and not rx_valid_at(stimulus, restart[0]):
-        raise ValueError("a restart fires only on a receive beat")
+    if restart is None:
+        restart = []
+    elif isinstance(restart[0], (int, np.integer)):
+        restart = [restart]
+    later_origins = {}
+    for line, coarse in restart:
+        if not rx_valid_at(stimulus, line):
+            raise ValueError("a restart fires only on a receive beat")
+        later_origins[line - origin] = coarse
+    changed = {line - origin: registers for line, registers in changes}
     delay_after = [delay] * length
     freq_after = [0] * length
     integrator = 0
@@ -180,9 +188,12 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
         # RESTART
         # The old count keeps updates that reach r before the origin. Those in flight are judged in the
         # new count, where they fall before H.
-        if n == second_origin:
+        if n in changed:
+            regs = changed[n]
+            step = min(regs.step, 11)
+        if n in later_origins:
             count_start = n
-            delay = restart[1] << 20
+            delay = later_origins[n] << 20
             if delay < D_FINE_MIN or delay > D_FINE_MAX:
                 delay = clamp(delay, D_FINE_MIN, D_FINE_MAX)
                 clamp_flag = 1
@@ -300,7 +311,7 @@ def run(registers, stimulus, n_taps=16, tail=4000, trace=False, restart=None):
 
         # COEFFICIENT ACCUMULATE
         landing = pending.pop(n - (L_A - 1), None)
-        if second_origin is not None and n + 1 == second_origin:
+        if n + 1 in later_origins:
             landing = None
         if landing is not None:
             for tap in range(n_taps):

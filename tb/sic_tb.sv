@@ -3,10 +3,10 @@
 module sic_tb;
 
   localparam int N_TAPS = 13;
-  localparam int STIM_DEPTH = 1 << 17;
+  localparam int STIM_DEPTH = 1 << 18;
   localparam int LIST_DEPTH = 256;
   localparam int FINAL_DEPTH = 4096;
-  localparam int RESTART_DEPTH = 8;
+  localparam int WRITE_DEPTH = 128;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -159,17 +159,27 @@ module sic_tb;
   int stim_origin;
   bit stim_all_ready;
 
-  // A mid-stream restart case lists the COARSE write, the candidate origin lines and, per candidate,
-  // the expected beats from the first candidate line on and the final reads.
-  logic [31:0] restart_mem [0:RESTART_DEPTH];
+  // A mid-stream case lists its register writes. A write goes out once its line has been streamed, or
+  // a given number of clk_cfg cycles after the write before it. A COARSE write has a window of
+  // candidate origin lines and a window of beats that depend on the origin. expect.hex holds the
+  // beats outside every window, then for each window the beats of each candidate in turn.
+  logic [31:0] restart_mem [0:3 + 8 * WRITE_DEPTH];
   bit restart_case = 1'b0;
-  int restart_write_line;
-  logic [31:0] restart_coarse;
-  int restart_first_line;
-  int restart_candidates;
-  int restart_prefix;
-  int restart_tail;
+  int restart_writes;
   int restart_finals;
+  int restart_final_sets;
+  int write_line [WRITE_DEPTH];
+  int write_after [WRITE_DEPTH];     // clk_cfg cycles after the previous write, 0 to wait for the line
+  logic [7:0] write_address [WRITE_DEPTH];
+  logic [31:0] write_value [WRITE_DEPTH];
+  int restart_first_line [WRITE_DEPTH];
+  int restart_candidates [WRITE_DEPTH];
+  int restart_first_beat [WRITE_DEPTH];
+  int restart_beats [WRITE_DEPTH];
+  int restart_block [WRITE_DEPTH];     // line in expect.hex of the first candidate's beats
+  int restart_matched [WRITE_DEPTH];
+  int beat_restart [STIM_DEPTH];     // -1 for a beat outside every window
+  int beat_place [STIM_DEPTH];       // line in expect.hex, or place in the window
   logic [23:0] restart_seen [STIM_DEPTH];
 
   task automatic load_case(input string name);
@@ -201,25 +211,58 @@ module sic_tb;
       if (stim_mem[line][41]) stim_valid_count++;
       if (!stim_mem[line][42]) stim_all_ready = 1'b0;
     end
+    for (int beat = 0; beat < stim_valid_count && beat < STIM_DEPTH; beat++) begin
+      beat_restart[beat] = -1;
+      beat_place[beat] = beat + 1;
+    end
     if (restart_case) begin
+      int block;
+      int place;
+      int windows;
       restart_mem[0] = '1;
       $readmemh({folder, "restart.hex"}, restart_mem);
-      if (restart_mem[0] != 32'd7) begin
-        fail($sformatf("case %s has no restart list", name));
+      restart_writes = int'(restart_mem[1]);
+      if ($isunknown(restart_mem[0]) || restart_writes < 1 || restart_writes > WRITE_DEPTH || restart_mem[0] != 32'(3 + 8 * restart_writes)) begin
+        fail($sformatf("case %s has no write list", name));
         finish_run();
       end
-      restart_write_line = int'(restart_mem[1]);
-      restart_coarse = restart_mem[2];
-      restart_first_line = int'(restart_mem[3]);
-      restart_candidates = int'(restart_mem[4]);
-      restart_prefix = int'(restart_mem[5]);
-      restart_tail = int'(restart_mem[6]);
-      restart_finals = int'(restart_mem[7]);
-      if (stim_valid_count != restart_prefix + restart_tail || expect_count != restart_prefix + restart_candidates * restart_tail
-          || final_count != restart_candidates * restart_finals || restart_finals > LIST_DEPTH)
-        fail($sformatf("case %s: restart list does not fit its files", name));
-      $display("case %s: COARSE %0d written after line %0d, %0d candidate origins from line %0d", name, restart_coarse,
-               restart_write_line, restart_candidates, restart_first_line);
+      restart_finals = int'(restart_mem[2]);
+      restart_final_sets = int'(restart_mem[3]);
+      block = 1 + stim_valid_count;
+      windows = 0;
+      for (int write = 0; write < restart_writes; write++) begin
+        write_line[write] = int'(restart_mem[4 + 8 * write]);
+        write_after[write] = int'(restart_mem[5 + 8 * write]);
+        write_address[write] = restart_mem[6 + 8 * write][7:0];
+        write_value[write] = restart_mem[7 + 8 * write];
+        restart_first_line[write] = int'(restart_mem[8 + 8 * write]);
+        restart_candidates[write] = int'(restart_mem[9 + 8 * write]);
+        restart_first_beat[write] = int'(restart_mem[10 + 8 * write]);
+        restart_beats[write] = restart_candidates[write] > 0 ? int'(restart_mem[11 + 8 * write]) : 0;
+        block -= restart_beats[write];
+        if (restart_candidates[write] > 0) windows++;
+      end
+      for (int write = 0; write < restart_writes; write++) begin
+        restart_block[write] = block;
+        block += restart_candidates[write] * restart_beats[write];
+      end
+      if (expect_count != block - 1 || final_count != restart_final_sets * restart_finals || restart_finals > LIST_DEPTH
+          || (restart_final_sets != 1 && restart_final_sets != restart_candidates[restart_writes - 1]))
+        fail($sformatf("case %s: write list does not fit its files", name));
+      place = 1;
+      for (int beat = 0; beat < stim_valid_count && beat < STIM_DEPTH; beat++) begin
+        for (int write = 0; write < restart_writes; write++) begin
+          if (beat >= restart_first_beat[write] && beat < restart_first_beat[write] + restart_beats[write]) begin
+            beat_restart[beat] = write;
+            beat_place[beat] = beat - restart_first_beat[write];
+          end
+        end
+        if (beat_restart[beat] < 0) begin
+          beat_place[beat] = place;
+          place++;
+        end
+      end
+      $display("case %s: %0d writes in mid-stream, %0d of them with candidate origins", name, restart_writes, windows);
     end else if (stim_valid_count != expect_count) begin
       fail($sformatf("case %s has %0d receive beats and %0d expected beats", name, stim_valid_count, expect_count));
     end
@@ -382,8 +425,8 @@ module sic_tb;
       return;
     end
     beat = pending.pop_front();
-    if (restart_case && beat.kind == KIND_ANY && int'(beat.index) >= restart_prefix && int'(beat.index) < restart_prefix + restart_tail)
-      restart_seen[int'(beat.index) - restart_prefix] = value;
+    if (restart_case && beat.kind == KIND_ANY && int'(beat.index) < stim_valid_count && beat_restart[int'(beat.index)] >= 0)
+      restart_seen[int'(beat.index)] = value;
     if (!beat_matches(beat, value) && drops_allowed > 0 && beat.kind != KIND_ANY) begin
       int skip;
       skip = -1;
@@ -529,8 +572,13 @@ module sic_tb;
       beat.rx = rx_tdata;
       beat.cycle = 32'(smp_cycle);
       if (source == SOURCE_CASE) begin
-        beat.expected = expect_mem[expect_next];
-        beat.kind = (expect_next <= (restart_case ? restart_prefix : expect_count)) ? case_kind : KIND_ANY;
+        if (expect_next <= stim_valid_count && expect_next <= STIM_DEPTH && beat_restart[expect_next - 1] < 0) begin
+          beat.expected = expect_mem[beat_place[expect_next - 1]];
+          beat.kind = case_kind;
+        end else begin
+          beat.expected = 'x;
+          beat.kind = KIND_ANY;
+        end
         beat.index = 32'(expect_next - 1);
         beat.sample = 32'(stim_line - stim_origin);
         expect_next++;
@@ -853,6 +901,10 @@ module sic_tb;
     int closest;
     int closest_misses;
     int misses;
+    int lead;
+    int lead_min;
+    int lead_max;
+    int checked;
     restart_case = 1'b1;
     load_case(name);
     latency_fixed_check = stim_all_ready;
@@ -862,45 +914,69 @@ module sic_tb;
     wait_idle("case writes");
     foreach (restart_seen[i]) restart_seen[i] = 'x;
     start_case();
-    wait_case_lines(restart_write_line);
-    cfg_write(ADDR_COARSE, restart_coarse);
+
+    // A write timed from the one before is presented exactly that many clk_cfg cycles after it,
+    // and cfg_access returns one cycle after presenting.
+    for (int write = 0; write < restart_writes; write++) begin
+      if (write_after[write] == 0) begin
+        wait_case_lines(write_line[write]);
+      end else begin
+        repeat (write_after[write] - 2) @(negedge clk_cfg);
+      end
+      cfg_write(write_address[write], write_value[write]);
+    end
     drain(name);
 
-    matched = -1;
-    matching = 0;
-    closest = 0;
-    closest_misses = restart_tail + 1;
-    for (int candidate = 0; candidate < restart_candidates; candidate++) begin
-      misses = 0;
-      for (int line = 0; line < restart_tail; line++) begin
-        if (restart_seen[line] !== expect_mem[1 + restart_prefix + candidate * restart_tail + line]) misses++;
-      end
-      if (misses == 0) begin
-        matching++;
-        matched = candidate;
-      end
-      if (misses < closest_misses) begin
-        closest = candidate;
-        closest_misses = misses;
-      end
-    end
-    if (matching != 1) begin
-      fail($sformatf("%s: %0d candidate origins match the %0d beats after the COARSE write, one expected", name, matching, restart_tail));
-      for (int line = 0; line < restart_tail; line++) begin
-        if (restart_seen[line] !== expect_mem[1 + restart_prefix + closest * restart_tail + line]) begin
-          fail($sformatf("%s: closest candidate, origin at line %0d, misses %0d beats, first beat %0d: expected %s, got %s", name,
-                         restart_first_line + closest, closest_misses, restart_prefix + line,
-                         iq(expect_mem[1 + restart_prefix + closest * restart_tail + line]), iq(restart_seen[line])));
-          break;
+    lead_min = STIM_DEPTH;
+    lead_max = -STIM_DEPTH;
+    checked = 0;
+    for (int write = 0; write < restart_writes; write++) begin
+      if (restart_candidates[write] == 0) continue;
+      matched = -1;
+      matching = 0;
+      closest = 0;
+      closest_misses = restart_beats[write] + 1;
+      for (int candidate = 0; candidate < restart_candidates[write]; candidate++) begin
+        misses = 0;
+        for (int place = 0; place < restart_beats[write]; place++) begin
+          if (restart_seen[restart_first_beat[write] + place] !== expect_mem[restart_block[write] + candidate * restart_beats[write] + place])
+            misses++;
+        end
+        if (misses == 0) begin
+          matching++;
+          matched = candidate;
+        end
+        if (misses < closest_misses) begin
+          closest = candidate;
+          closest_misses = misses;
         end
       end
-      matched = closest;
-    end else begin
-      $display("%s: restart origin at line %0d, %0d lines after the COARSE write", name, restart_first_line + matched,
-               restart_first_line + matched - restart_write_line);
+      if (matching != 1) begin
+        fail($sformatf("%s: %0d candidate origins match the %0d beats of the window after write %0d, one expected", name, matching,
+                       restart_beats[write], write));
+        for (int place = 0; place < restart_beats[write]; place++) begin
+          if (restart_seen[restart_first_beat[write] + place] !== expect_mem[restart_block[write] + closest * restart_beats[write] + place]) begin
+            fail($sformatf("%s: closest candidate, origin at line %0d, misses %0d beats, first beat %0d: expected %s, got %s", name,
+                           restart_first_line[write] + closest, closest_misses, restart_first_beat[write] + place,
+                           iq(expect_mem[restart_block[write] + closest * restart_beats[write] + place]),
+                           iq(restart_seen[restart_first_beat[write] + place])));
+            break;
+          end
+        end
+        matched = closest;
+      end
+      restart_matched[write] = matched;
+      lead = restart_first_line[write] + matched - write_line[write];
+      if (lead < lead_min) lead_min = lead;
+      if (lead > lead_max) lead_max = lead;
+      checked++;
     end
+    $display("%s: %0d restart origins matched, %0d to %0d lines after the lines of their writes", name, checked, lead_min, lead_max);
 
-    for (int entry = 1; entry <= restart_finals; entry++) final_mem[entry] = final_mem[matched * restart_finals + entry];
+    if (restart_final_sets > 1) begin
+      matched = restart_matched[restart_writes - 1];
+      for (int entry = 1; entry <= restart_finals; entry++) final_mem[entry] = final_mem[matched * restart_finals + entry];
+    end
     final_count = restart_finals;
     restart_case = 1'b0;
     check_final(name);
@@ -1427,6 +1503,7 @@ module sic_tb;
       "clamp": begin
         run_case(case_name);
         run_case({case_name, "_bottom"});
+        run_case("overload");
       end
       "restart": begin
         run_case("banks");
