@@ -89,6 +89,18 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - not run
      - not run
 
+   * - r8_drc_seeds
+     - 592c680, the GDS of that build
+     - 13
+     - DRC deck only, seeds 1 to 4, 262 of 595 windows drawn
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 violations in every draw, 86,581 to 87,422 markers in stock rules not judged
+     - not run
+     - not run
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -101,6 +113,7 @@ The records are:
   onto sign-off's extraction.
 - r7_faults, the first planted faults of the project's checks and of the design review's fixes, with
   a bench that misses the fill counter's fault and a floorplan check that fails on the clean build.
+- r8_drc_seeds, four more draws of the sampled DRC windows on one GDS, each without a violation.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
