@@ -201,10 +201,12 @@ view-check: $(LAST).def
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's checks.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW) $(KIT) $(CHECKS)
 	$(MAKE) gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # CI
