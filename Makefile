@@ -210,24 +210,31 @@ signoff:
 	$(MAKE) checks
 
 # CI
-# The function checks run beside the layout and its checks, each on its own
-# share of the cores. Both jobs finish, and a failure of either fails CI.
-CI_FUNCTION_CORES ?= 10
+# The function checks, the early sign-off run on the placed design and the rest
+# of the layout with its checks run side by side, each on its own share of the
+# cores. Every job runs to its end, and a failure of any fails CI.
+CI_FUNCTION_CORES ?= 7
+CI_EARLY_CORES ?= 3
 CI_LAYOUT_THREADS ?= 5
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-early ci-layout
 
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory -j 2 -k --output-sync=target ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+		ci-function ci-early ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function
 
-ci-layout:
-	$(MAKE) eco THREADS=$(CI_LAYOUT_THREADS)
+ci-early: $(FLOW)/7_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
+
+# The scan shift simulation spends most of its time compiling the routed
+# netlist, so it starts first.
+ci-layout: $(FLOW)/7_place.def
+	$(MAKE) eco
 	$(MAKE) route-check
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_THREADS) --early $(FLOW)/7_place.def --out $(CI)/early
-	$(MAKE) check-floorplan four-state scan-shift vt-report equivalence
+	$(MAKE) -j 4 scan-shift four-state equivalence vt-report check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
