@@ -355,6 +355,28 @@ def case_reset(name, seed):
     return case
 
 
+def case_reset_fill():
+    """Streamed after a clk_smp reset that leaves old transmit samples in every word of the macros.
+    The delay reaches far behind the origin, so for thousands of updating indices the window lies
+    before the end of the reset, where every sample counts as 0 and the taps must stay clear."""
+    origin, stream, delay = 100, 8000, 4000.3
+    stimulus, echo, _ = scene(30, origin + stream, origin, delay)
+    case = Case("reset_fill", tracking_registers(dll_en=1, coarse=4000), stimulus, echo)
+    y = case.result.trace["y"]
+    r = case.result.trace["r"]
+    e = case.result.trace["e"]
+    first = int(np.argmax(np.any(y != 0, axis=1)))
+    blind = np.arange(N_TAPS + sic_model.D_FANOUT, first)
+    moved = int(np.sum(np.any(e[blind] != 0, axis=1)))
+    depth = suppression(case.result, echo, origin, stream - 1000, stream)
+    case.figures.update(first_window_index=first, updating_errors_before=moved, suppression_db=depth,
+                        delay_error=case.delay_samples() - delay)
+    case.expect(not np.any(r[:first]), f"replica 0 before index {first}")
+    case.expect(moved >= 3000, f"{moved} nonzero errors update before index {first}, at least 3000")
+    case.expect(depth >= 15, f"echo suppression {depth:.1f} dB >= 15 dB")
+    return case
+
+
 def case_registers():
     origin, stream, delay = 300, 2000, 256.3
     stimulus, echo, _ = scene(21, origin + stream, origin, delay, doppler_word=-100)
@@ -717,6 +739,13 @@ In ``overload`` the echo is 24 times the transmit level and 1.3 MHz off, so the 
 times. The taps converge at a low transmit level, and then the level rises eightfold, so that the
 replica saturates on both signs in both components.
 
+The testbench streams ``reset_fill`` in ``test=reset_smp``, after more than 32,768 cycles of random
+transmit samples and a ``clk_smp`` reset in mid-traffic, so that every word of the macros holds an
+old sample. With ``D`` at 4,000 samples the window lies before the first line of the case up to
+index 3,894, and before the end of that reset for all but the few hundred cycles of register writes
+in between, while the taps adapt from index 20 on. Those samples count as 0, so the replica stays 0
+there and every output beat equals its receive sample.
+
 In ``restart`` and ``restart_far`` the testbench makes register writes in mid-stream, listed in
 ``restart.hex``. The origin of a restart depends on the clock crossing, so each ``COARSE`` write has
 one candidate origin for each line of a window after it, and a window of beats that depend on the
@@ -750,6 +779,7 @@ def main():
         "overload": case_overload,
         "reset_smp": lambda: case_reset("reset_smp", 19),
         "reset_cfg": lambda: case_reset("reset_cfg", 20),
+        "reset_fill": case_reset_fill,
         "registers": case_registers,
         "stalls": case_stalls,
         "fade": case_fade,

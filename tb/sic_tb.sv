@@ -1358,6 +1358,36 @@ module sic_tb;
     drain(case_name);
     check_final(case_name);
     cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");
+    reset_smp_stale("reset_fill");
+  endtask
+
+  // More than a whole delay line of random transmit samples, so that every word of the macros holds
+  // old data, then a clk_smp reset in mid-traffic. The case reads thousands of samples behind its
+  // origin while its taps adapt, and every sample from before the reset must count as 0 there.
+  task automatic reset_smp_stale(input string name);
+    int fill;
+    load_case(name);
+    cfg_write(ADDR_CTRL, 32'h0);
+    wait_idle("pass-through before the fill");
+    fill = BANKS * 1024 + 1000;
+    start_random(fill + 1000, 100, 100);
+    while (random_beats_left > 1000) @(posedge clk_smp);
+    smp_reset_assert();
+    smp_cycles(5);
+    @(posedge clk_smp);
+    source = SOURCE_IDLE;
+    random_beats_left = 0;
+    smp_reset_release();
+    wait_idle({name, ": after the clk_smp reset"});
+    $display("%s: %0d transmit samples streamed before the clk_smp reset", name, fill);
+
+    apply_writes();
+    wait_idle("case writes");
+    start_case();
+    $display("%s: first line %0d cycles after the clk_smp reset", name, smp_since_release);
+    drain(name);
+    check_final(name);
+    cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");
   endtask
 
   task automatic test_reset_cfg();
