@@ -55,7 +55,10 @@ First review
      - The project's own macro model (plain overwrite, old word on a read during a write,
        unknown output after an idle cycle), named for the bench and sign-off. A fill counter
        zeroes words not written since reset.
-     - ``test=workload`` (longer than one buffer pass)
+     - ``test=workload`` (longer than one buffer pass) for the macro model, and ``test=reset_smp``
+       for the fill counter, whose case ``reset_fill`` reads 4,000 samples behind the origin after a
+       ``clk_smp`` reset that leaves old samples in every word (added after ``r4_signoff``, run in
+       ``r7_faults``)
    * - DR-6
      - The coefficient update as planned is about 1,095 ps at SS against 882 ps.
      - medium

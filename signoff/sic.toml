@@ -155,7 +155,7 @@ fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/dr5_fill_counter.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=reset_smp"
 
 [[fault]]
 patch = "tests/faults/dr7_write_waits.patch"
