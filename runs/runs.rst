@@ -66,6 +66,18 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 0 violations, 87,771 markers in stock rules not judged
      - 11,996 um² of cells, 64.4%
      - 80,383
+   * - r5_mutants
+     - 592c680 and 6ad07ba, function checks only
+     - 13
+     - mutants of three draws after new tests, 30, 30 and 29 of 30 over all modules and 20, 20 and
+       17 of 20 in control logic, four survivors that no input can show
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - r6_hold
      - e45ad5b, ECO stage on the routed layout built at 592c680
      - 13
@@ -109,6 +121,8 @@ The records are:
 - r3_first_signoff, the first whole sign-off run, which passed every check but the run record.
 - r4_signoff, the whole sign-off run of the rebuilt block with the new scan chain ends and the ECO
   stage, which gave SIGNOFF PASS.
+- r5_mutants, three draws of mutants, with the bank read rule, a restart train over every bank, short
+  ``clk_smp`` resets and an overload case as the tests for their survivors.
 - r6_hold, which found why the flow's hold margin did not reach sign-off and moved the ECO stage
   onto sign-off's extraction.
 - r7_faults, the first planted faults of the project's checks and of the design review's fixes, with
