@@ -95,3 +95,19 @@ What failed or stays open:
 The faults check runs last in a whole run, so the normal set adds about 14 m          inutes to it. A
 release run plants the scan shift faults as well, which took 26 minutes on t          heir own, so its faults
 take between 26 and 40 minutes, depending on how many of them run side by si          de.
+
+The fill-counter fault of DR-5 is now caught by ``test=reset_smp``, from commit b948998 on. Commit
+282dd5e added the case ``reset_fill`` to that run. The testbench streams 33,768 cycles of random
+transmit samples, so that every word of the macros holds an old sample, resets ``clk_smp`` in
+mid-traffic, and then streams the case with ``D`` at 4,000 samples, 238 cycles after the reset.
+The window then reads words from before the reset up to about index 3,650, while the taps adapt from
+index 20 on. With the fill mask removed the first wrong beat is index 29, the first one whose
+update reaches the taps. ``signoff run signoff/sic.toml -j 4 --only faults`` on commit b948998 took
+697 s and ended with::
+
+    PASS  faults       18 of 18 items passed, 697 s
+            pass dr5_fill_counter: caught by bench:run/test=reset_smp: BENCH FAIL: 5905 errors in test reset_smp, after: ERROR at 49372.335 ns: beat 29 (index n = 29) at cycle 54315: expected 011001 (I 1, Q 17), got 010001 (I 1, Q 16), receive sample 011001 (I 1, Q 17), kind 0
+
+The bench passed on the files of commit 282dd5e, the ``reset_smp`` run taking 0.81 s in the
+simulator against 0.37 s before. Coverage on commit b948998 stayed at 98.7% of lines and 97.4% of
+branches, as at commit 6ad07ba.
