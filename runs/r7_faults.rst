@@ -64,37 +64,38 @@ r2_5_tap_peak               bench ``test=fade``                  yes            
 ==========================  ===================================  ====================  =======
 
 Seconds run from a fault's copy to its verdict, with up to four faults side by side. The clean
-runs that each command and the bench need once came on top: 747 s for the sc          an shift, 191 s for
-the clock report, 201 s for the whole bench and under 20 s for each other co          mmand.
+runs that each command and the bench need once came on top: 747 s for the scan shift, 191 s for
+the clock report, 201 s for the whole bench and under 20 s for each other command.
 
 What failed or stays open:
 
-- ``make check-floorplan`` fails on the clean build, because the floorplan s          cript no longer sets
-  the utilization since the outline was frozen (commit 592c680), and the che          ck still looks for
-  that setting. The floorplan fault can be judged only once the check passes          .
-- The fill-counter fault of DR-5 survives every bench run, also in a probe w          hose macro model
-  started its array from random words (not committed). We take this to mean           that no bench run
-  reads a word that was not written since the last ``clk_smp`` reset while t          he taps adapt, so the
+- ``make check-floorplan`` fails on the clean build, because the floorplan script no longer sets
+  the utilization since the outline was frozen (commit 592c680), and the check still looks for
+  that setting. The floorplan fault can be judged only once the check passes. Commit bb94401 holds
+  the check to the frozen outline instead.
+- The fill-counter fault of DR-5 survives every bench run, also in a probe whose macro model
+  started its array from random words (not committed). We take this to mean that no bench run
+  reads a word that was not written since the last ``clk_smp`` reset while the taps adapt, so the
   bench needs a case that does.
-- The R2-3 fault survived every bench run of this build. After its six-cycle          ``clk_smp`` reset,
-  ``test=registers`` read only ``DELAY_EST`` and ``RX_POWER``, which the los          t resend does not
-  change, and the next write sent a full bundle anyway. Commit adb7db0 added          three short
-  ``clk_smp`` resets to that run, each followed by reads of ``DELAY_EST`` an          d ``FREQ_EST``. A
-  second run of the two missed faults alone, through a scratch copy of the c          onfiguration, on that
+- The R2-3 fault survived every bench run of this build. After its six-cycle ``clk_smp`` reset,
+  ``test=registers`` read only ``DELAY_EST`` and ``RX_POWER``, which the lost resend does not
+  change, and the next write sent a full bundle anyway. Commit adb7db0 added three short
+  ``clk_smp`` resets to that run, each followed by reads of ``DELAY_EST`` and ``FREQ_EST``. A
+  second run of the two missed faults alone, through a scratch copy of the configuration, on that
   bench gave::
 
       FAIL  faults       1 of 2 items passed, 283 s
-              fail dr5_fill_counter: no item of bench:run/test=workload went          from pass to fail
-              pass r2_3_reset_level: caught by bench:run/test=registers: BEN          CH FAIL: 4 errors in test registers, after: ERROR at 17891.217 ns: DELAY_EST after a short clk_smp reset: register 0x24 read 00400000, expected 000c8000
+              fail dr5_fill_counter: no item of bench:run/test=workload went from pass to fail
+              pass r2_3_reset_level: caught by bench:run/test=registers: BENCH FAIL: 4 errors in test registers, after: ERROR at 17891.217 ns: DELAY_EST after a short clk_smp reset: register 0x24 read 00400000, expected 000c8000
 
-  So R2-3 is now caught, and the fill-counter fault of DR-5 is the one miss           left.
-- Not planted: a negative hold report for the route check (the hand-written           reports hold
-  +1.10 ps), the per-step clamp of DR-8, and the symmetric tap set of R2-5,           which at 13 taps holds
+  So R2-3 is now caught, and the fill-counter fault of DR-5 is the one miss left.
+- Not planted: a negative hold report for the route check (the hand-written reports hold
+  +1.10 ps), the per-step clamp of DR-8, and the symmetric tap set of R2-5, which at 13 taps holds
   every tap.
 
-The faults check runs last in a whole run, so the normal set adds about 14 m          inutes to it. A
-release run plants the scan shift faults as well, which took 26 minutes on t          heir own, so its faults
-take between 26 and 40 minutes, depending on how many of them run side by si          de.
+The faults check runs last in a whole run, so the normal set adds about 14 minutes to it. A
+release run plants the scan shift faults as well, which took 26 minutes on their own, so its faults
+take between 26 and 40 minutes, depending on how many of them run side by side.
 
 The fill-counter fault of DR-5 is now caught by ``test=reset_smp``, from commit b948998 on. Commit
 282dd5e added the case ``reset_fill`` to that run. The testbench streams 33,768 cycles of random
