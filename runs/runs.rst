@@ -113,6 +113,18 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - not run
      - not run
 
+   * - r9_signoff
+     - 483e915, built from an empty folder
+     - 13
+     - whole sign-off with faults and goals, SIGNOFF PASS, figures recorded
+     - +20.8 ps
+     - 0
+     - +12.1 ps
+     - not reported
+     - 0 violations, 87,530 markers in stock rules not judged
+     - 12,105 um² of cells, 64.6%
+     - 81,480
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -128,6 +140,8 @@ The records are:
 - r7_faults, the first planted faults of the project's checks and of the design review's fixes, with
   a bench that misses the fill counter's fault and a floorplan check that fails on the clean build.
 - r8_drc_seeds, four more draws of the sampled DRC windows on one GDS, each without a violation.
+- r9_signoff, the whole sign-off run of the layout with the input buffers at their pins and the
+  ECO stage's hold repair, with the faults and the die-area goal judged, which renewed the record.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
