@@ -2,13 +2,15 @@ Silverweed-SIC integration notes
 ================================
 
 Silverweed-SIC is one flat hardened block, top module ``sic``, on ASAP7 with RVT and LVT cells only.
-It holds 32 ``fakeram_256x64`` macros and 80,383 placed logic cells on a die of 346.032 x 162.000 um.
+It holds 32 ``fakeram_256x64`` macros and 81,480 placed logic cells on a die of 346.032 x 162.000 um.
 These notes give the chip's top-level owner what is needed to place, supply, clock and time it.
 Ports and their behaviour are in the Silverweed-SIC interface specification, and the floorplan is
 derived in the Silverweed-SIC specification, section Floorplan and clocking.
 
-The figures below come from the build of commit 592c680 unless a table names another run. They are
-kept in tables so that they can be taken again from the release run.
+Figures from the sign-off report come from the whole sign-off run ``r9_signoff`` of commit 483e915.
+Those from the hand-off views, the view check and the Vt report come from the hand-off of run
+``r9_signoff`` (commit 483e915), on the same layout. Each table names its source, and the figures
+are kept in tables so that they can be taken again from the release run.
 
 Hand-off views
 --------------
@@ -16,6 +18,10 @@ Hand-off views
 ``make handoff`` builds every view from the last stage of the layout flow (the ECO stage) and puts
 them in ``build/handoff``. From a clean checkout it builds the layout first. ``HANDOFF_RUN=name``
 gives the run's name for the manifest. None of the views is kept in the repository.
+
+The SPEF files and the timing views rest on the ECO stage's extraction, which is made in the same
+way as sign-off's. On run ``r9_signoff`` the ECO stage's SPEF and sign-off's own were equal apart
+from their date line, so the views and sign-off time the same parasitics.
 
 ==========================  ==============================================================
 file                        content
@@ -42,15 +48,19 @@ file                        content
 
 The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which counts the port
 budgets from the mean clock arrival at the block's registers. The top needs that helper, or the same
-reference pins, to read them.
+reference pins, to read them. The helper picks the reference register when the constraints are
+read, so a session must read the block's SPEF before them. On run ``r9_signoff``, constraints read
+before the SPEF took a register whose late arrival at SS is 6.2 ps earlier than that of the register
+sign-off took, which moves every ``clk_smp`` port slack by that much.
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, and
 from constraints without a driving cell, so that no writer can mix corners or count the clock port's
-driver into the arcs. On this build the writer gave a bit-identical SS view from the full
-constraints, and an FF view written with SS and FF both loaded gave the same clock-to-output at
-``out_tdata[3]`` to 0.01 ps, both tried by hand. The views leave out the constraints' exceptions
-with ``-through`` or ``-to`` (the crossing and reset bounds). The kit has one set of extraction
-rules, so the three SPEF files hold the same parasitics.
+driver into the arcs. Both were tried on the hand-off of run ``r9_signoff`` (commit 483e915). An SS
+view written from the full constraints was identical to the delivered one apart from its library
+name. An FF view written with the SS and FF libraries both loaded had the same tables as the
+delivered FF view, but its header gave 0.63 V and 100 C, taken from the first library read. The
+views leave out the constraints' exceptions with ``-through`` or ``-to`` (the crossing and reset
+bounds). The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
 
 The setup and hold arcs of the views carry the block's 5% derates. The clock-to-output arcs do not,
 and take the top's own 5% cell-delay derate on the ``sic`` instance, as the check below does. A top
@@ -64,18 +74,20 @@ area from the kit's LEF, and counts SLVT cells in the DEF, the netlist and the G
 buffers are the buffers that drive a clock net, and hold buffers are those that the hold repair
 names ``hold*``.
 
+The table comes from the hand-off of run ``r9_signoff`` (commit 483e915).
+
 ====================  =======  =========  =======  =========
 class                 RVT      RVT um2    LVT      LVT um2
 ====================  =======  =========  =======  =========
-flops                 9,790    3,589.2    1,572    609.0
-clock gates           14       4.1        104      31.0
-clock tree buffers    971      224.4      0        0
-hold buffers          2,576    204.2      0        0
-port buffers          313      23.4       234      17.3
-other buffers, inv.   9,279    562.9      9,988    556.5
-other logic           20,440   2,644.0    25,102   3,530.4
-all logic             43,383   7,252.1    37,000   4,744.1
-share                 54.0%    60.5%      46.0%    39.5%
+flops                 9,825    3,601.0    1,537    604.1
+clock gates           12       3.5        106      31.8
+clock tree buffers    959      221.5      0        0
+hold buffers          3,827    303.5      0        0
+port buffers          314      23.9       234      17.1
+other buffers, inv.   9,479    576.3      9,456    519.8
+other logic           21,862   2,847.7    23,869   3,355.3
+all logic             46,278   7,577.3    35,202   4,528.2
+share                 56.8%    62.6%      43.2%    37.4%
 ====================  =======  =========  =======  =========
 
 The DEF, the netlist and the GDS hold no SLVT cell.
@@ -116,21 +128,21 @@ or bumps must stand above them. Signals never use M8 or M9.
 
 The specification limits the static drop to 3% of the supply on each rail, from the supply to the
 cells. The block's own share, with ideal supplies at its M9 pins, is given below, which leaves the
-top's grid and bumps 1.84% of the supply down to the block's pins.
+top's grid and bumps 2.05% of the supply down to the block's pins.
 
-==========================================  =========================
-figure (run ``r4_signoff``)                 value
-==========================================  =========================
-static drop, worst rail (estimate)          1.16% (8.15 mV at 0.70 V)
-block power at TT (estimate)                193.4 mW
+==========================================  ===============================
+figure (run ``r9_signoff``)                 value
+==========================================  ===============================
+static drop, worst rail (estimate)          0.95% (6.63 mV at 0.70 V, VDD)
+static drop, ``VSS`` (estimate)             0.83% (5.84 mV)
+block power at TT (estimate)                194.0 mW
 of which macros (estimate)                  146.9 mW
-share left for the top                      1.84% of the supply
-==========================================  =========================
+share left for the top                      2.05% of the supply
+==========================================  ===============================
 
-These figures come from the whole sign-off run ``r4_signoff``, with the testbench's sustained
-workload as activity, and have not been taken again on this build. The macro abstracts carry no
-power of their own, so we assume 1.5 mW for each SRAM macro as the requirements state. Every figure
-that includes the macros is therefore an estimate.
+The testbench's sustained workload gives the activity. The macro abstracts carry no power of their
+own, so we assume 1.5 mW for each SRAM macro as the requirements state. Every figure that includes
+the macros is therefore an estimate.
 
 Clocks
 ------
@@ -141,61 +153,71 @@ through a buffer of its own, so they are clocked with the registers around them.
 its clocks against the mean arrival below, which the port budgets count from.
 
 The block's arrivals are the midpoint of early and late arrival at each register, with derates and
-without the macros. Port registers are those that capture from a timed input or launch to an output.
+without the macros. Port registers are the registers on paths to and from the timed ports, as
+sign-off counts them. The spread of ``clk_smp`` at SS (47.8 ps) is the clock skew that sign-off
+reports.
 
-=========================================  ==========  ==========  ==========  ==========
-figure (``make view-check``)               ``clk_smp``             ``clk_cfg``
------------------------------------------  ----------------------  ----------------------
-corner                                     SS          FF          SS          FF
-=========================================  ==========  ==========  ==========  ==========
-registers                                  10,985      10,985      409         409
-mean arrival                               336.8 ps    187.0 ps    218.5 ps    115.7 ps
-port registers                             683         683         123         123
-port registers, earliest                   323.3 ps    178.9 ps    216.9 ps    111.4 ps
-port registers, latest                     356.5 ps    201.1 ps    222.9 ps    117.8 ps
-port registers, farthest from the mean     19.7 ps     14.2 ps     4.4 ps      4.3 ps
-=========================================  ==========  ==========  ==========  ==========
+======================================  ========  ========  ========  ========  ========  ========
+figure (run ``r9_signoff``)             ``clk_smp``                   ``clk_cfg``
+--------------------------------------  ----------------------------  ----------------------------
+corner                                  SS        TT        FF        SS        TT        FF
+======================================  ========  ========  ========  ========  ========  ========
+registers                               10,953    10,953    10,953    409       409       409
+mean arrival                            347.9 ps  249.7 ps  194.1 ps  218.7 ps  152.8 ps  115.8 ps
+earliest register                       332.2 ps  238.9 ps  182.2 ps  216.7 ps  149.9 ps  111.7 ps
+latest register                         380.1 ps  276.3 ps  216.3 ps  223.1 ps  155.4 ps  118.5 ps
+port registers                          682       682       682       122       122       122
+port registers, farthest from the mean  22.4 ps   19.1 ps   18.6 ps   4.4 ps    2.9 ps    4.1 ps
+======================================  ========  ========  ========  ========  ========  ========
 
 The timing views give the insertion delay that the top's clock tree sees at each pin, without
-derates, for a clock edge of 0 ps at the pin (rising edge, from ``min_clock_tree_path`` and
-``max_clock_tree_path``). The ``clk_smp`` range includes the macros' clock pins.
+derates, for a rising edge with a 0 ps transition at the pin (from ``min_clock_tree_path`` and
+``max_clock_tree_path``). The ``clk_smp`` range includes the macros' clock pins. The figures come
+from the hand-off of run ``r9_signoff`` (commit 483e915).
 
 ==========  =======================  =======================
 corner      ``clk_smp``              ``clk_cfg``
 ==========  =======================  =======================
-SS          292.9 to 400.0 ps        177.6 to 194.5 ps
-TT          211.7 to 290.1 ps        127.0 to 137.8 ps
-FF          165.2 to 229.5 ps        96.5 to 106.9 ps
+SS          307.7 to 419.6 ps        176.9 to 193.7 ps
+TT          222.2 to 303.3 ps        126.7 to 138.5 ps
+FF          170.9 to 237.1 ps        96.3 to 107.6 ps
 ==========  =======================  =======================
 
 Timing at the ports
 -------------------
 
 Every port budget counts from the mean clock arrival above, as the specification's limits state.
-The slacks are the block's own timing of the routed layout with its extracted parasitics, one
-corner a session, in the functional mode (``make view-check``). Hold is timed with a minimum outside
-delay of 0 ps.
+The slacks are sign-off's, from the whole run ``r9_signoff`` in the functional mode. Sign-off lists
+the worst path of each endpoint, so an output's figure is the worst slack at that output, and an
+input's is the worst slack among the endpoints whose worst path starts at that input. Hold is timed
+with a minimum outside delay of 0 ps.
 
 =====================  ========  ==========  ===============  ================
 ports                  clock     outside     setup slack, SS  hold slack, FF
                                  delay
 =====================  ========  ==========  ===============  ================
-``rx_tdata``           clk_smp   364 ps      207.6 ps         22.0 ps
-``rx_tvalid``          clk_smp   364 ps      147.5 ps         92.7 ps
-``rx_tready``          clk_smp   364 ps      248.5 ps         103.0 ps
-``tx_tdata``           clk_smp   455 ps      123.7 ps         42.8 ps
-``tx_tvalid``          clk_smp   455 ps      139.8 ps         45.9 ps
-``tx_tready``          clk_smp   455 ps      155.5 ps         104.7 ps
-``out_tdata``          clk_smp   409 ps      116.4 ps         54.6 ps
-``out_tvalid``         clk_smp   409 ps      126.8 ps         80.5 ps
-``out_tready``         clk_smp   409 ps      22.1 ps          35.6 ps
-``pass_in``            clk_smp   455 ps      108.0 ps         19.2 ps
-``pass_out``           clk_smp   455 ps      136.7 ps         68.7 ps
-``cfg_*`` inputs       clk_cfg   3,200 ps    4,072.6 ps       15.1 ps
-``cfg_*`` outputs      clk_cfg   3,200 ps    4,479.8 ps       69.6 ps
-``scan_in``            both      455 ps      116.1 ps         13.8 ps
-``scan_out``           both      455 ps      103.2 ps         48.3 ps
+``rx_tdata``           clk_smp   364 ps      138.9 ps         43.7 ps
+``rx_tvalid``          clk_smp   364 ps      149.6 ps         not listed
+``rx_tready``          clk_smp   364 ps      249.6 ps         118.6 ps
+``tx_tdata``           clk_smp   455 ps      88.1 ps          55.3 ps
+``tx_tvalid``          clk_smp   455 ps      94.7 ps          59.3 ps
+``tx_tready``          clk_smp   455 ps      157.1 ps         120.2 ps
+``out_tdata``          clk_smp   409 ps      130.6 ps         68.3 ps
+``out_tvalid``         clk_smp   409 ps      193.8 ps         88.1 ps
+``out_tready``         clk_smp   409 ps      20.8 ps          25.3 ps
+``pass_in``            clk_smp   455 ps      69.7 ps          33.6 ps
+``pass_out``           clk_smp   455 ps      152.0 ps         76.0 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    4,073.8 ps       23.3 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,487.0 ps       71.6 ps
+``scan_in``            both      455 ps      103.4 ps         29.4 ps
+``scan_out``           both      455 ps      119.5 ps         51.6 ps
 =====================  ========  ==========  ===============  ================
+
+The ``out_tready`` path at SS, through the output FIFO's fill count, is the worst setup path of the
+whole block. No endpoint's worst hold path at FF starts at ``rx_tvalid``, so sign-off gives no hold
+figure for that port. ``make view-check`` gives it 80.6 ps, and its hold figures for the other
+``clk_smp`` inputs at FF lie 5.2 ps below sign-off's, for the reason given under Abstract against
+the block.
 
 The pass-through bus has exactly two flop stages inside the block, with no reset and no enable.
 The first stage stands in the two horizontal channels at x = 116.0 to 117.3 um and the second at
@@ -226,8 +248,8 @@ low. A reset takes effect within three cycles of its own clock after the pin fal
   a ratio of 8.8. In the shift mode both clocks run at 10 ns and the transfers carry no function.
 
 The timing views carry no arc for the resets. Inside the block the path from each reset pin to its
-synchronizer is bounded by one ``clk_smp`` period (909 ps), with 803.3 ps of slack at SS for
-``rst_smp_n`` and 829.0 ps for ``rst_cfg_n``.
+synchronizer is bounded by one ``clk_smp`` period (909 ps), with 810.1 ps of slack at SS for
+``rst_smp_n`` and 828.8 ps for ``rst_cfg_n`` (run ``r9_signoff``).
 
 Scan
 ~~~~
@@ -250,34 +272,43 @@ tolerance is 5 ps. Every difference is also marked as pessimistic or optimistic 
 same check holds the LEF to the layout's die size, pin shapes, layers and sides, its obstructions on
 M1 to M7, and its supply pins on M9.
 
-The check fails on this build, on one arc. The table gives the worst difference (view minus block)
-of each group.
+On the hand-off of run ``r9_signoff`` (commit 483e915) the check fails on one arc, the setup of
+``out_tready`` at SS. The table gives the worst difference (view minus block) of each group.
 
 =================  ===========================  ===========================  ===========================
 ports              SS                           FF                           for the top
 =================  ===========================  ===========================  ===========================
-``out_tready``     setup -5.94 ps, fails        setup -2.91, hold -2.09 ps   setup pessimistic, hold
+``out_tready``     setup -7.06 ps, fails,       setup -3.97, hold +0.13 ps   pessimistic
+                   hold +0.07 ps
+``rx_tvalid``      setup -1.88, hold -1.71 ps   setup -2.19, hold -1.77 ps   setup pessimistic, hold
                                                                              optimistic
-``rx_tdata``       setup -2.84, hold -2.45 ps   setup -3.13, hold -2.70 ps   setup pessimistic, hold
-                                                                             optimistic
-``pass_in``        setup -2.71, hold -2.31 ps   setup -3.18, hold -2.71 ps   as ``rx_tdata``
-other inputs       within 1.74 ps               within 1.94 ps               as ``rx_tdata``
-outputs            within 1.18 ps               within 0.92 ps               either
+``scan_in``        setup -1.50, hold -1.23 ps   setup -1.44, hold -1.15 ps   as ``rx_tvalid``
+other inputs       within 0.53 ps               within 0.61 ps               either
+outputs            within 1.08 ps               within 0.97 ps               either
 =================  ===========================  ===========================  ===========================
 
-- ``out_tready`` at SS: its worst path passes an OA331x2 cell from its B2 input. The timer that
-  writes the views gives that arc 58.9 ps, where OpenROAD gives 53.2 ps, and the view agrees with
-  the writer's own timing of the block within 0.1 ps. The view is therefore 5.9 ps pessimistic, and
-  safe, but beyond the tolerance.
-- ``rx_tdata``, ``rx_tvalid`` and ``pass_in``: each pin reaches its first buffer through about
-  60 um and 9 to 15 fF of wire. The view holds that wire as a lumped pin capacitance, so the
-  constraints' driving cell gives a slower edge at the pin than in the block (76 ps against 63 ps
-  for ``rx_tdata[4]`` at SS). Setup becomes pessimistic and hold optimistic by up to 2.7 ps. The
-  ``tx_tdata`` buffers stand at their pins, and those ports differ by 0.3 ps at most. The top should
-  keep 3 ps of hold margin on the inputs. ``rx_tdata`` and ``pass_in`` have 22.0 ps and 19.2 ps of
-  hold slack in the block at FF.
+- ``out_tready`` at SS: its worst path passes an OA331x2 cell from its B2 input on a falling edge.
+  The timer that writes the views gives that arc 62.4 ps, where OpenROAD gives 55.6 ps, and the view
+  agrees with the writer's own timing of the block within 0.1 ps. The view is therefore 7.1 ps
+  pessimistic, which is safe for the top, but beyond the tolerance. We list it as a known
+  difference, and ``make view-check`` fails on this arc alone. At FF the port's setup differs by
+  4.0 ps, within the tolerance.
+- Every input buffer stands beside its pin, so the view's lumped pin capacitance holds all but a few
+  um of wire, and the other inputs differ by 0.61 ps at most.
+- ``rx_tvalid`` and ``scan_in[7]``: the timing repair has put their first cell 61 um and 51 um from
+  the pin (``rebuffer548``, an INVx1, and ``load_slew8346``, a BUFx2). The view holds that wire as a
+  lumped pin capacitance, so setup is pessimistic and hold optimistic by up to 2.2 ps. That is small
+  against their hold slack at FF (29.4 ps for ``scan_in``, 80.6 ps for ``rx_tvalid`` in the check),
+  so the top needs no extra margin.
 - The resets are timed only in the block, because the view leaves out their bounds and the
   constraints give them no input delay.
+- The check's own block slacks (``block slack at the ports`` in its report) count from another
+  reference register than sign-off's, because its session reads the constraints before the SPEF.
+  Its ``clk_smp`` port slacks are therefore 6.2 ps off sign-off's at SS and 5.2 ps off at FF, in
+  opposite directions for inputs and outputs. The comparison above does not depend on it, because
+  each port's time is taken from its own arrival and slack. Its clock table also counts 10,985
+  ``clk_smp`` registers, 32 more than sign-off, which matches the 32 macros that it means to leave
+  out. The port and clock figures in these notes are therefore sign-off's.
 
 The check was seen to fail on an SS view written from the clock-tree database with estimated
 parasitics, where every group at SS missed by 7.7 to 109 ps, and on a LEF with one pin of
@@ -286,12 +317,13 @@ parasitics, where every group at SS missed by 7.7 to 109 ps, and on a LEF with o
 Not checked
 -----------
 
-The sign-off configuration leaves the following out or estimates it, as on run ``r4_signoff``.
+The sign-off configuration leaves the following out or estimates it, as on run ``r9_signoff``.
 
 - The kit ships no layout for the SRAM macros, so the GDS holds them as abstracts, and the top must
   merge the same abstracts. LVS traces metal and vias to the cells' pins with no device extraction.
 - The DRC deck runs on a sample of the die's windows, not on the whole die.
 - The macros' timing comes from their typical Liberty view alone, with 10% derates at SS and FF.
-  Their power and the drop figures rest on the assumed 1.5 mW per macro.
+  Their power and the drop figures rest on the assumed 1.5 mW per macro. The activity comes from a
+  simulation without cell delays, so glitch power is left out.
 - Flat timing across the top and this block, signal integrity, electromigration (ASAP7 states no
   current limits), metal fill and density, and leakage at the slow corner (sign-off reports TT).
