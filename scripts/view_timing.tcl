@@ -20,13 +20,19 @@ if {$subject eq "block"} {
     error "view_timing: unknown subject $subject"
 }
 
+# PARASITICS
+# Read ahead of the constraints, which pick the port budgets' reference
+# register on the timer's wires, as sign-off does.
+if {$subject eq "block"} {
+    read_spef $::env(CHECK_SPEF)
+}
+
 # CONSTRAINTS
 set clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 if {$subject eq "block"} {
-    read_spef $::env(CHECK_SPEF)
     with_output_to_variable annotation { report_parasitic_annotation }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         error "view_timing: no parasitic annotation report"
@@ -93,14 +99,15 @@ puts "view_timing: $subject at $corner written to $::env(CHECK_REPORT)"
 # macros, as the port budgets count it. Port registers are those that
 # capture from a timed input or launch to an output.
 if {$subject eq "block"} {
-    set macros {}
+    set macro_masters {}
     foreach instance [[ord::get_db_block] getInsts] {
-        if {[[$instance getMaster] isBlock]} { lappend macros [$instance getName] }
+        if {[[$instance getMaster] isBlock]} { lappend macro_masters [[$instance getMaster] getName] }
     }
     set clock_pin_of [dict create]
     foreach pin [all_registers -clock_pins] {
-        set instance [get_full_name [get_cells -of_objects $pin]]
-        if {$instance ni $macros} { dict set clock_pin_of $instance $pin }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $macro_masters} continue
+        dict set clock_pin_of [get_full_name $cell] $pin
     }
     set port_instances [dict create]
     foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
