@@ -302,13 +302,12 @@ outputs            within 1.08 ps               within 0.97 ps               eit
   so the top needs no extra margin.
 - The resets are timed only in the block, because the view leaves out their bounds and the
   constraints give them no input delay.
-- The check's own block slacks (``block slack at the ports`` in its report) count from another
-  reference register than sign-off's, because its session reads the constraints before the SPEF.
-  Its ``clk_smp`` port slacks are therefore 6.2 ps off sign-off's at SS and 5.2 ps off at FF, in
-  opposite directions for inputs and outputs. The comparison above does not depend on it, because
-  each port's time is taken from its own arrival and slack. Its clock table also counts 10,985
-  ``clk_smp`` registers, 32 more than sign-off, which matches the 32 macros that it means to leave
-  out. The port and clock figures in these notes are therefore sign-off's.
+- The check reads the block's SPEF ahead of the constraints, so its own block slacks at the ports
+  count from sign-off's reference register (``out_tready`` +20.77 ps at SS, as in sign-off), and
+  its clock table leaves the 32 macros out (10,953 ``clk_smp`` registers, as in sign-off). Until
+  commit 0917831 it read them the other way round and counted the macros, which moved its
+  ``clk_smp`` port slacks by 6.2 ps but not the comparison, since each port's time is taken from
+  its own arrival and slack.
 
 The check was seen to fail on an SS view written from the clock-tree database with estimated
 parasitics, where every group at SS missed by 7.7 to 109 ps, and on a LEF with one pin of
