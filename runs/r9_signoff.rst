@@ -52,4 +52,11 @@ Unchecked or estimated, as the report's notes say: the DRC deck ran on 119 of 59
 traced metal and vias without device extraction, the macros are abstracts with typical-only timing
 views, power and IR drop rest on 1.5 mW per macro and leave out glitches, and the RTL check rests
 on 20,000 random cycles for 1,958 of 36,750 compare points. The two release-only faults were not
-planted in this run. The project's own checks on this build are given in ``r10_release``.
+planted in this run.
+
+``make checks`` on the same build passed every check of the project's own: the 16 scan chains
+shifted as traced (730 or 731 flops on clk_smp, 409 on clk_cfg), the four-state runs left no
+unknown sample on the RTL, synthesized and routed netlists, the Vt report found no SLVT instance,
+both equivalence proofs ended EQUIVALENT with exit 0 (73 s and 10 s), the clock report read 46.1 ps
+of skew over 10,953 clk_smp registers, and the worst tap-update path read +37.3 ps placed and
++78.3 ps routed at SS.
