@@ -201,11 +201,13 @@ view-check: $(LAST).def
 
 # SIGN-OFF
 # From a clean build to GDS, then the whole sign-off and the project's checks.
-# SIGNOFF_FLAGS takes --record or --release.
+# SIGNOFF_FLAGS takes --record or --release. The planted faults of the scan
+# shift, four-state and Vt checks read the routed netlist, so it is written
+# before the sign-off run.
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW) $(KIT) $(CHECKS)
-	$(MAKE) gds
+	$(MAKE) gds $(CHECKS)/netlist.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
