@@ -125,6 +125,18 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,105 um² of cells, 64.6%
      - 81,480
 
+   * - r10_release
+     - 280bbe2, built from an empty folder at 483e915
+     - 13
+     - release run, SIGNOFF FAIL on six faults that found no routed netlist; record passed
+     - +20.8 ps
+     - 0
+     - +12.1 ps
+     - not reported
+     - 0 violations, 87,530 markers in stock rules not judged
+     - 12,105 um² of cells, 64.6%
+     - 81,480
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -142,6 +154,8 @@ The records are:
 - r8_drc_seeds, four more draws of the sampled DRC windows on one GDS, each without a violation.
 - r9_signoff, the whole sign-off run of the layout with the input buffers at their pins and the
   ECO stage's hold repair, with the faults and the die-area goal judged, which renewed the record.
+- r10_release, the release run, which failed only because six planted faults found no routed
+  netlist in a build from an empty folder, and the hand-off built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
