@@ -47,8 +47,8 @@ file                        content
 ==========================  ==============================================================
 
 The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which counts the port
-budgets from the mean clock arrival at the block's registers. The top needs that helper, or the same
-reference pins, to read them. The helper picks the reference register when the constraints are
+budgets from the mean clock arrival at the block's registers. The top needs that procedure, or the same
+reference pins, to read them. The procedure picks the reference register when the constraints are
 read, so a session must read the block's SPEF before them. On run ``r9_signoff``, constraints read
 before the SPEF took a register whose late arrival at SS is 6.2 ps earlier than that of the register
 sign-off took, which moves every ``clk_smp`` port slack by that much.
