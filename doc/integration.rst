@@ -10,7 +10,10 @@ derived in the Silverweed-SIC specification, section Floorplan and clocking.
 Figures from the sign-off report come from the whole sign-off run ``r9_signoff`` of commit 483e915.
 Those from the hand-off views, the view check and the Vt report come from the hand-off of run
 ``r9_signoff`` (commit 483e915), on the same layout. Each table names its source, and the figures
-are kept in tables so that they can be taken again from the release run.
+are kept in tables so that they can be taken again from a later run. The release run
+``r11_release`` (commit b74daac, release 1.0) rebuilt the layout from an empty folder byte for byte:
+its sign-off figures equal those below, its hand-off's netlist, LEF and Liberty views equal those of
+``r9_signoff``'s hand-off, and its view check gave the same result, failing on the same arc.
 
 Hand-off views
 --------------

@@ -2,11 +2,14 @@ Silverweed-SIC release 1.0 notes
 ================================
 
 Release 1.0 of the self-interference canceller holds the 13-tap block frozen at RTL commit cde89cd,
-laid out flat on ASAP7 with RVT and LVT cells at 1.10 GHz. It is not tagged yet. The whole sign-off
-run ``r9_signoff`` passed on a clean checkout built from an empty folder, but the release run
-``r10_release`` under the sign-off command's release bars failed on six planted faults that found
-no routed netlist, a fault of ``make signoff`` that commit e9af493 mends. 1.0 is the first commit
-on which a repeated release run passes.
+laid out flat on ASAP7 with RVT and LVT cells at 1.10 GHz, and is tagged ``v1.0``. The release run
+``r11_release`` ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit b74daac
+with no build folder and ended in ``SIGNOFF PASS`` under the sign-off command's release bars: 30
+checks passed, with four not applicable (frozen placement, rebuilt views, antenna rules, hierarchy
+levels), 20 of 20 planted faults caught, 3 of 3 goals met and 19 of 19 figures within the record.
+The tagged commit adds to b74daac only the run's record, the README and these notes. The first
+release run, ``r10_release``, had failed on six planted faults that found no routed netlist, a fault
+of ``make signoff`` that commit e9af493 mended.
 
 Deliverables
 ------------
@@ -30,11 +33,12 @@ budgets, resets and the views against the block.
 Figures
 -------
 
-The figures are those of the release run ``r10_release``, against the record of ``r9_signoff`` in
-``runs/signoff.csv``. Both runs built the same layout.
+The figures are those of the release run ``r11_release``, against the record of ``r9_signoff`` in
+``runs/signoff.csv``. Both runs built the same layout from an empty folder; the ECO stage's database
+of ``r11_release`` is byte for byte that of ``r10_release``.
 
 ========================================  ====================  ====================
-figure                                    r9_signoff (record)   r10_release
+figure                                    r9_signoff (record)   r11_release
 ========================================  ====================  ====================
 setup slack, functional, SS               +20.8 ps              +20.8 ps
 hold slack, FF                            +12.1 ps              +12.1 ps
@@ -52,7 +56,8 @@ mutants, all / control                    30 of 30, 20 of 20    30 of 30, 20 of 
 coverage, lines / branches                98.7% / 97.4%         98.7% / 97.4%
 ========================================  ====================  ====================
 
-The record check of ``r10_release`` passed 19 of 19 figures against ``runs/signoff.csv``.
+The record check of ``r11_release`` passed 19 of 19 figures against ``runs/signoff.csv``, and the
+project's own checks passed on its build but the view check, which fails on one arc (below).
 
 Known weaknesses
 ----------------
@@ -79,5 +84,5 @@ Checks not run
 - The TT corner in the flow's own repair. Sign-off times it.
 - Antenna rules, which the kit does not have.
 - Gate-level simulation with timing. The netlist simulations run without delays.
-- The two release-only faults of the scan shift check in a release run, and the release run as a
-  whole, which must be repeated.
+- DRC windows beyond the default draw in the release run itself: it ran the same 119 windows as
+  ``r9_signoff``; the other draws were on an earlier GDS of the same flow (``r8_drc_seeds``).

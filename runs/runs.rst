@@ -137,6 +137,18 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,105 um² of cells, 64.6%
      - 81,480
 
+   * - r11_release
+     - b74daac, built from an empty folder
+     - 13
+     - release run, SIGNOFF PASS with faults 20 of 20 and record 19 of 19; hand-off built
+     - +20.8 ps
+     - 0
+     - +12.1 ps
+     - not reported
+     - 0 violations, 87,530 markers in stock rules not judged
+     - 12,105 um² of cells, 64.6%
+     - 81,480
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -156,6 +168,8 @@ The records are:
   ECO stage's hold repair, with the faults and the die-area goal judged, which renewed the record.
 - r10_release, the release run, which failed only because six planted faults found no routed
   netlist in a build from an empty folder, and the hand-off built on it.
+- r11_release, the release run repeated on a clean checkout built from an empty folder, which gave
+  SIGNOFF PASS under the release bars, and the hand-off of release 1.0 built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
