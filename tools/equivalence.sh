@@ -36,7 +36,7 @@ done
 # Without them the checker has to find the register correspondence of the
 # whole block on its own, which took most of half an hour.
 if [ "$proof" = synth ]; then
-    rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_FILE:-design.json}")
     lib_args=""
     for lib in $libs $macro_lib; do lib_args="$lib_args --lib $lib"; done
     gatesyn ref --top sic $lib_args --blackbox fakeram_256x64 \
