@@ -8,7 +8,8 @@ HANDOFF := build/handoff
 CI := build/ci
 SIGNOFF_CONFIG ?= signoff/sic.toml
 PYTHON_EXE ?= python3
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN ?= design.json
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: tap-report all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
 	checks scan-shift four-state vt-report equivalence clock-report handoff view-check signoff ci clean-flow FORCE
@@ -134,7 +135,7 @@ vt-report: $(LAST).def $(LAST).gds $(CHECKS)/netlist.v
 # The RTL is proved against the synthesized netlist, guided by the stages of
 # synthesis, and that netlist against the routed one, register by register.
 equivalence: $(FLOW)/synth/sic.v $(CHECKS)/netlist.v
-	tools/equivalence.sh synth $(FLOW)/synth/sic.v $(FLOW)/synth/stages $(CHECKS)/equivalence/synth
+	DESIGN_FILE=$(DESIGN) tools/equivalence.sh synth $(FLOW)/synth/sic.v $(FLOW)/synth/stages $(CHECKS)/equivalence/synth
 	tools/equivalence.sh route $(FLOW)/synth/sic.v $(CHECKS)/netlist.v $(CHECKS)/equivalence/route
 
 clock-report: $(LAST).def
@@ -161,7 +162,7 @@ checks: scan-shift four-state vt-report equivalence clock-report tap-report
 VIEW_CORNERS := SS TT FF
 HANDOFF_RUN ?= unnamed
 FLOW_LIBRARY = Makefile design.json kit/make_kit.py tools/tools.mk tools/synth.tcl scripts/write_gds.py \
-	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc)
+	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc) $(wildcard eco/*)
 handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
@@ -200,16 +201,21 @@ view-check: $(LAST).def
 		--corners SS FF --threads 4 --out $(VIEW_CHECK)
 
 # SIGN-OFF
-# From a clean build to GDS, then the whole sign-off and the project's checks.
-# SIGNOFF_FLAGS takes --record or --release. The planted faults of the scan
-# shift, four-state and Vt checks read the routed netlist, so it is written
-# before the sign-off run.
+# From a clean build to GDS, release 1.0 and the macro gating ECO on it, then
+# the whole sign-off of each and the project's checks on each. SIGNOFF_FLAGS
+# takes --record or --release. The planted faults of the scan shift,
+# four-state and Vt checks read the routed netlist, so it is written before
+# the sign-off runs. The two sign-off runs go one after the other, since each
+# needs most of the memory.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW) $(KIT) $(CHECKS)
+	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO)
 	$(MAKE) gds $(CHECKS)/netlist.v
+	$(MAKE) macro-gating-layout
+	$(ECO_MAKE) $(ECO)/checks/netlist.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 checks macro-gating-checks
 
 # CI
 # The function checks, the early sign-off run on the placed design and the rest
@@ -220,23 +226,34 @@ CI_EARLY_CORES ?= 3
 CI_LAYOUT_THREADS ?= 5
 .PHONY: ci-function ci-early ci-layout
 
+# The patched copy of the macro gating ECO is synthesized first, since both
+# the function job and the layout job read it.
 ci:
 	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating
 	$(MAKE) --no-print-directory -j 3 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
 		ci-function ci-early ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function_macro_gating
 
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
 
 # The scan shift simulation spends most of its time compiling the routed
-# netlist, so it starts first.
+# netlist, so it starts first. The macro gating ECO follows on the routed
+# layout, with its own route check and both equivalence proofs, since its
+# netlist is the last of the flow.
 ci-layout: $(FLOW)/7_place.def
 	$(MAKE) eco
 	$(MAKE) route-check
 	$(MAKE) -j 4 scan-shift four-state equivalence vt-report check-floorplan
+	$(MAKE) $(ECO)/2_repair.def
+	$(ECO_MAKE) route-check
+	$(ECO_MAKE) equivalence
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
+
+include eco/macro_gating.mk
