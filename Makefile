@@ -241,17 +241,13 @@ ci-function:
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
 
-# The scan shift simulation spends most of its time compiling the routed
-# netlist, so it starts first. The macro gating ECO follows on the routed
-# layout, with its own route check and both equivalence proofs, since its
-# netlist is the last of the flow.
+# The macro gating ECO, whose netlist is the last of the flow, and the scan
+# shift simulation, which spends most of its time compiling the routed
+# netlist, take longest, so they start first.
 ci-layout: $(FLOW)/7_place.def
 	$(MAKE) eco
 	$(MAKE) route-check
-	$(MAKE) -j 4 scan-shift four-state equivalence vt-report check-floorplan
-	$(MAKE) $(ECO)/2_repair.def
-	$(ECO_MAKE) route-check
-	$(ECO_MAKE) equivalence
+	$(MAKE) -j 5 macro-gating-ci scan-shift four-state equivalence vt-report check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)

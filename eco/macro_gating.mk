@@ -8,7 +8,7 @@ ECO_LAYOUT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=$(THREADS) FLOW_NETLIST= FL
 	FLOW_SDC=constraints/func.sdc FLOW_CORNERS="SS FF" FLOW_TREE_BUILT=1
 ECO_CONFIG := signoff/sic_macro_gating.toml
 
-.PHONY: macro-gating macro-gating-layout macro-gating-checks macro-gating-signoff macro-gating-route-check \
+.PHONY: macro-gating macro-gating-layout macro-gating-checks macro-gating-signoff macro-gating-route-check macro-gating-ci \
 	macro-gating-handoff macro-gating-view-check
 
 $(ECO)/stamps/%: FORCE
@@ -25,7 +25,8 @@ endef
 
 # PATCHED COPY
 # The copy holds every source of the design file, with the patch applied, and
-# a design file of its own that lists the copy.
+# a design file of its own that lists the copy. The bench and the RTL check
+# read it.
 STAMP_patch = design.json eco/macro_gating.patch $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 $(ECO)/design.json: $(ECO)/stamps/patch
 	rm -rf $(ECO)/rtl
@@ -36,13 +37,26 @@ $(ECO)/design.json: $(ECO)/stamps/patch
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO)
 
+# SYNTHESIS OF THE COPY
 # The copy is synthesized by the released rules in a build folder of its own,
-# by a second make whose FLOW is that folder and which must not recurse.
-ifneq ($(FLOW),$(ECO))
-macro-gating: $(ECO)/design.json $(KIT)/kit.mk
-	$(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(ECO) DESIGN=$(ECO)/design.json synth
+# by a second make that must not recurse. The RTL proof runs on this netlist.
+COPY := $(ECO)/copy
+ifneq ($(FLOW),$(COPY))
+$(COPY)/synth/sic.v: $(ECO)/design.json $(KIT)/kit.mk FORCE
+	$(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(COPY) DESIGN=$(ECO)/design.json synth
+endif
 
-$(ECO)/synth/sic.v: macro-gating
+# GOLDEN NETLIST
+# The released netlist with the patch's one new cell in each wrapper, a clock
+# gate of the wrapper's kind, is the golden of the gated layout. The copy's
+# own synthesis built the taps' multipliers anew, and sign-off's proof
+# against the layout, whose logic is the released netlist's, left 330
+# registers undecided.
+ifeq ($(filter $(ECO) $(COPY),$(FLOW)),)
+$(ECO)/synth/sic.v: $(FLOW)/synth/sic.v scripts/macro_gating_netlist.py $(ECO)/design.json
+	$(PYTHON_EXE) scripts/macro_gating_netlist.py --released $(FLOW)/synth/sic.v --out $@
+
+macro-gating: $(ECO)/synth/sic.v $(COPY)/synth/sic.v
 endif
 
 # GATES
@@ -86,20 +100,32 @@ $(ECO)/reports/gating_%.txt: $(ECO)/2_repair.odb $(RELEASED).odb scripts/macro_g
 		$(PLACE_AND_ROUTE) -threads 4 scripts/macro_gating_report.tcl > $(ECO)/logs/gating_$*.log 2>&1 \
 		|| { tail -20 $(ECO)/logs/gating_$*.log; exit 1; }
 
-macro-gating-layout: $(ECO)/2_repair.gds $(GATING_REPORTS) $(ECO)/synth/sic.v
+macro-gating-layout: $(ECO)/2_repair.gds $(GATING_REPORTS) macro-gating
 
 # CHECKS
 # The project's checks on the gated build, through the released rules with the
 # build folder, the last stage and the design file of the ECO. The tap update
 # report reads the released placement, which the ECO leaves as it is.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(ECO) LAST=$(ECO)/2_repair CHECKS=$(ECO)/checks \
+ECO_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(ECO)/synth/sic.v FLOW=$(ECO) LAST=$(ECO)/2_repair CHECKS=$(ECO)/checks \
 	DESIGN=$(ECO)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+# The equivalence proofs take the copy's synthesis: the RTL against it, under
+# its own stages, and it against the routed netlist, register by register.
+# Sign-off proves the golden against the routed netlist.
+ECO_PROOF_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v FLOW=$(COPY) LAST=$(ECO)/2_repair \
+	CHECKS=$(ECO)/checks DESIGN=$(ECO)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 macro-gating-route-check: macro-gating-layout
 	$(ECO_MAKE) route-check
 
+# CI checks the routed ECO and proves its netlist.
+macro-gating-ci: $(ECO)/2_repair.def
+	$(ECO_MAKE) route-check
+	$(ECO_PROOF_MAKE) equivalence
+
 macro-gating-checks: macro-gating-layout
-	$(ECO_MAKE) scan-shift four-state vt-report equivalence clock-report
+	$(ECO_MAKE) scan-shift four-state vt-report clock-report
+	$(ECO_PROOF_MAKE) equivalence
 
 macro-gating-signoff: macro-gating-layout
 	$(ECO_MAKE) $(ECO)/checks/netlist.v
