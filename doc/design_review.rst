@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. A second set of cases came from a later reading of the plan. Each row
 gives the failing case, its severity, the fix now in the specification, and the bench run
-(``test=NAME``) or flow run that covers it. Every covering run passed in the whole sign-off run
-``r4_signoff``.
+(``test=NAME``) or flow run that covers it. Every covering run of the first two reviews passed in
+the whole sign-off run ``r4_signoff``.
 
 First review
 ------------
@@ -160,3 +160,51 @@ Second review
      - ``BUSY`` holds until a snapshot requested after the bundle was taken has reached
        ``clk_cfg``, captured eight cycles after its request.
      - ``test=registers``
+
+Release 1.1 review
+------------------
+
+Release 1.1 gates the clock of each delay-line macro with its bank's chip enable, as an ECO on the
+layout of release 1.0 (Silverweed-SIC specification, section Release 1.1). The change was reviewed
+on its own in the same way, against the requirements, the plan with the change and the released
+project. Both cases below hold. Their figures are the project's own, measured on the layout of
+release 1.0 in run ``r12_power_baseline``. Both are covered by ``r13_macro_gating``, the first
+whole sign-off run of the ECO. The fix of DR-14 as first planned did not hold, and the row gives
+the fix that replaced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The wrapper's clock gate is an ICGx1. Into the macro's 25 fF ``clk`` pin it gives 271 ps of
+       slew at SS against the pin's limit of 227 ps (167 ps at TT), and the repair never resizes
+       a clock driver. At FF it also clocks the macro 34 to 38 ps later than the BUFx4 that it
+       replaces, while 241 of the 2,368 macro input pins have under 42 ps of hold at FF in
+       release 1.0.
+     - medium, high if the layout takes the wrapper's cell
+     - The ECO places an ICGx4 in the place of each macro clock buffer. Into the same pin it gives
+       72 ps of slew at SS and clocks the macro 5 to 7 ps earlier than the BUFx4 at FF.
+     - ``r13_macro_gating``: electrical checks on the 32 ``clk`` pins at every corner, hold at FF
+       on the macro inputs and the gating checks of the 32 new gates; the planted fault
+       ``weak_macro_gates``
+   * - DR-14
+     - After the functional ECO, the synthesized netlist of release 1.0 and the locked design
+       file, which lists the unpatched wrapper, disagree with the ECO's netlist on the 32 macro
+       clocks. The ``rtl`` and ``equiv`` checks and the project's equivalence proofs then fail on
+       those points.
+     - medium
+     - ``make macro-gating`` patches a copy of the RTL, and the configuration's ``design`` key
+       names a design file that lists the copy. The copy's own synthesis was planned as the
+       golden, but it rebuilt the taps' multipliers, and sign-off's ``equiv`` left 329 of
+       11,394 registers undecided against the layout (330 when synthesized after the released
+       run's choices). The golden is therefore the released netlist with the patch's 32 clock
+       gates (``scripts/macro_gating_netlist.py``). The copy's own synthesis is proved against
+       the patched RTL and against the routed netlist.
+     - ``r13_macro_gating``: the ECO configuration's ``rtl`` and ``equiv`` checks and both
+       equivalence proofs on the ECO build; the planted fault ``released_golden``

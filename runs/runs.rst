@@ -149,6 +149,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,105 um² of cells, 64.6%
      - 81,480
 
+   * - r12_power_baseline
+     - 7d8dcd2, the layout of r11_release
+     - 13
+     - power and IR drop checks only, both passed, 194.0 mW split by part as the baseline of
+       release 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -170,6 +183,9 @@ The records are:
   netlist in a build from an empty folder, and the hand-off built on it.
 - r11_release, the release run repeated on a clean checkout built from an empty folder, which gave
   SIGNOFF PASS under the release bars, and the hand-off of release 1.0 built on it.
+- r12_power_baseline, the power and drop checks alone on the build of release 1.0, with its power
+  by part, the chip enable duty of every bank and the macro clock figures at FF, as the baseline
+  of release 1.1.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
