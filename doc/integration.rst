@@ -329,3 +329,17 @@ The sign-off configuration leaves the following out or estimates it, as on run `
   simulation without cell delays, so glitch power is left out.
 - Flat timing across the top and this block, signal integrity, electromigration (ASAP7 states no
   current limits), metal fill and density, and leakage at the slow corner (sign-off reports TT).
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of each SRAM macro with its bank's chip enable (Silverweed-SIC
+specification, section Release 1.1). Nothing changes at the ports or in the timing budgets. The
+figures above are those of release 1.0.
+
+- The macros' clock pins sit behind 32 ICGx4 clock gates, one beside each macro, in the places of
+  release 1.0's macro clock buffers. An ECO places them on the layout of release 1.0.
+- Each gate is enabled by its macro's chip enable, and ``test_mode`` opens it, so in the shift mode
+  the macros are clocked in every cycle as before.
+- ``make macro-gating-handoff`` writes the hand-off set of release 1.1 under
+  ``build/eco/macro_gating/handoff``, and ``make handoff`` still writes that of release 1.0.

@@ -635,3 +635,25 @@ chains 0 to 14         730 or 731 flops, ``clk_smp``
 chain 15               409 flops, ``clk_cfg``
 flops set by reset     3,194 within eight cycles
 =====================  ===================================
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of every delay-line macro with its bank's chip enable. The macro draws
+its clock pin's energy at every edge, whether ``ce_in`` is high or not, while a bank is enabled in
+about two cycles of every 128 at a steady delay (one write and one read).
+
+In ``sram_256x64`` the macro's clock comes from a second ``sic_clock_gate`` (``u_macro_gate``).
+Its enable is the wrapper's chip enable and its test enable is ``test_mode``, so the macro is
+clocked in the cycles in which the bank access rule enables it, and in every cycle while
+``test_mode`` is 1. The read capture register and its gate stay on ``clk``.
+
+Nothing changes at the ports, in the registers or in the bank access rule. The one change inside
+the wrapper is the macro output in a cycle without an access. In release 1.0 the macro was clocked
+and its output was unknown after such a cycle, whereas now the macro gets no edge and its output
+holds the word of its last access. The capture register takes the macro output only in the cycle
+after a read, so the difference never reaches a register or a port.
+
+The layout of release 1.1 is the layout of release 1.0 changed by an ECO, which puts a clock gate
+in the place of each macro's clock buffer (section Clock tree). The gate placed there is an ICGx4,
+because the wrapper's ICGx1 is too weak to drive the macro's clock pin within its slew limit.
