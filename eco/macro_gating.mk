@@ -63,6 +63,7 @@ endif
 # Each macro clock buffer becomes a clock gate, and only the nets whose pins
 # changed are routed again.
 STAMP_gates = flow/macro_gating.tcl flow/setup.tcl constraints/func.sdc $(KIT)/kit.mk $(RELEASED).odb
+$(ECO)/stamps/gates: $(RELEASED).odb $(KIT)/kit.mk
 $(ECO)/1_gates.odb: $(RELEASED).odb $(KIT)/kit.mk $(ECO)/stamps/gates
 	@mkdir -p $(ECO)/reports
 	$(call eco_timed,$(ECO_LAYOUT_ENV) FLOW_INPUT=$(RELEASED).odb FLOW_OUTPUT=$@ $(PLACE_AND_ROUTE) flow/macro_gating.tcl,1_gates)
@@ -71,6 +72,7 @@ $(ECO)/1_gates.def: $(ECO)/1_gates.odb
 # REPAIR
 # The released ECO stage, on sign-off's extraction of the gated layout.
 STAMP_repair = flow/eco.tcl flow/eco_repair.tcl flow/setup.tcl constraints/func.sdc $(KIT)/kit.mk $(ECO)/1_gates.odb
+$(ECO)/stamps/repair: $(ECO)/1_gates.odb
 $(ECO)/2_repair.odb: $(ECO)/1_gates.odb $(ECO)/stamps/repair
 	$(call eco_timed,$(ECO_LAYOUT_ENV) FLOW_INPUT=$(ECO)/1_gates.odb FLOW_OUTPUT=$@ $(PLACE_AND_ROUTE) flow/eco.tcl,2_repair)
 $(ECO)/2_repair.def: $(ECO)/2_repair.odb
