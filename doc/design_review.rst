@@ -192,7 +192,7 @@ the fix that replaced it.
        72 ps of slew at SS and clocks the macro 5 to 7 ps earlier than the BUFx4 at FF.
      - ``r13_macro_gating``: electrical checks on the 32 ``clk`` pins at every corner, hold at FF
        on the macro inputs and the gating checks of the 32 new gates; the planted fault
-       ``weak_macro_gates``
+       ``dr13_weak_gate``
    * - DR-14
      - After the functional ECO, the synthesized netlist of release 1.0 and the locked design
        file, which lists the unpatched wrapper, disagree with the ECO's netlist on the 32 macro

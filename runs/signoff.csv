@@ -16,3 +16,20 @@ sic,setup_slack_ns,0.020768
 sic,synth_cells,70326
 sic,timed_endpoints,50942
 sic,wire_length_um,852442
+sic_macro_gating,bench_cycles,46120
+sic_macro_gating,bench_samples_per_cycle,1
+sic_macro_gating,bench_window_end_ns,36684.1
+sic_macro_gating,bench_window_start_ns,3261
+sic_macro_gating,cell_area_um2,12123.8
+sic_macro_gating,core_area_um2,53881.1
+sic_macro_gating,die_area_um2,56057.2
+sic_macro_gating,excepted_endpoints,1100
+sic_macro_gating,exceptions,20
+sic_macro_gating,hold_slack_ns,0.012057
+sic_macro_gating,max_delays_ns,10.909
+sic_macro_gating,period_ns,0.909
+sic_macro_gating,power_mw,100.214
+sic_macro_gating,setup_slack_ns,0.021292
+sic_macro_gating,synth_cells,70358
+sic_macro_gating,timed_endpoints,51006
+sic_macro_gating,wire_length_um,853686

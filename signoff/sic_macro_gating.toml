@@ -77,15 +77,21 @@ max = 110
 # The ECO's own faults, each on the gated build. The bench's faults and the
 # project's checks are planted in the released configuration on the same
 # bench and scripts.
+
+# Goals catch no fault, so gating undone in the layout is caught where the
+# layout no longer matches the gated golden.
 [[fault]]
 name = "gating_undone"
 build = "python3 tests/faults/macro_gating_damage.py ungated"
-fails = "goals"
+fails = "equiv"
 
+# The wrapper's weak gate needs a layout of its own: on the gated layout's
+# wires its pins are not where the wires end, and extraction fails.
 [[fault]]
-name = "weak_macro_gates"
-build = "python3 tests/faults/macro_gating_damage.py weak_gates"
+patch = "tests/faults/dr13_weak_gate.patch"
+build = "make -o build/flow/10_eco.odb -o build/kit/kit.mk build/eco/macro_gating/2_repair.def"
 fails = "electrical"
+needs = ["build/flow/10_eco.odb", "build/kit/*", "build/kit/lib/*", "build/kit/lef/*"]
 
 [[fault]]
 name = "released_golden"

@@ -39,16 +39,6 @@ def ungated():
     print(f"damage: {count} macro clock gates in {GATED_DEF} made buffers")
 
 
-# WEAK GATES
-# The wrapper's own gate, which the ECO does not place.
-def weak_gates():
-    text = GATED_DEF.read_text()
-    gates(text)
-    text, count = GATE.subn(r"\1\2\3ICGx1_ASAP7_75t_R\4", text)
-    GATED_DEF.write_text(text)
-    print(f"damage: {count} macro clock gates in {GATED_DEF} made ICGx1")
-
-
 # RELEASED GOLDEN
 # The released netlist, without the gates, in place of the patched one.
 def released_golden():
@@ -58,7 +48,7 @@ def released_golden():
     print(f"damage: {GATED_SYNTH} replaced by {RELEASED_SYNTH}")
 
 
-FAULTS = {"ungated": ungated, "weak_gates": weak_gates, "released_golden": released_golden}
+FAULTS = {"ungated": ungated, "released_golden": released_golden}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=sorted(FAULTS))
