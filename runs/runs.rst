@@ -162,6 +162,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - not run
      - not run
 
+   * - r13_macro_gating
+     - b922412 and af90ba4, the macro gating ECO on the layout of r11_release
+     - 13
+     - ECO routed, whole sign-off with record written; SIGNOFF FAIL on two planted faults, mended
+       in 0925fc1; 100.2 mW
+     - +21.3 ps
+     - 0
+     - +12.1 ps
+     - not reported
+     - 0 violations, 87,577 markers in stock rules not judged
+     - 12,124 um² of cells, 64.6%
+     - 81,626
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -186,6 +199,9 @@ The records are:
 - r12_power_baseline, the power and drop checks alone on the build of release 1.0, with its power
   by part, the chip enable duty of every bank and the macro clock figures at FF, as the baseline
   of release 1.1.
+- r13_macro_gating, the ECO that gates the macro clocks on the layout of release 1.0, its gate
+  stage and repair, the three goldens tried for its equivalence check, and its first whole
+  sign-off run, which wrote its record.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
