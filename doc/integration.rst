@@ -343,3 +343,8 @@ figures above are those of release 1.0.
   the macros are clocked in every cycle as before.
 - ``make macro-gating-handoff`` writes the hand-off set of release 1.1 under
   ``build/eco/macro_gating/handoff``, and ``make handoff`` still writes that of release 1.0.
+
+On run ``r13_macro_gating`` the gates clock the macros 2 to 5 ps earlier than release 1.0's
+buffers, the worst setup slack at SS is +21.3 ps, hold at FF is +12.1 ps, the skew at the port
+registers is 27.2 ps (22.4 ps in release 1.0), and the estimated power is 100.2 mW, with 0.80% of
+static drop. The supply pins, the pin places and the LEF are those of release 1.0.

@@ -2,12 +2,12 @@ Silverweed-SIC release 1.0 notes
 ================================
 
 Release 1.0 of the self-interference canceller holds the 13-tap block frozen at RTL commit cde89cd,
-laid out flat on ASAP7 with RVT and LVT cells at 1.10 GHz, and is tagged ``v1.0``. The release run
+laid out flat on ASAP7 with RVT and LVT cells at 1.10 GHz, and is commit 7d8dcd2. The release run
 ``r11_release`` ran ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit b74daac
 with no build folder and ended in ``SIGNOFF PASS`` under the sign-off command's release bars: 30
 checks passed, with four not applicable (frozen placement, rebuilt views, antenna rules, hierarchy
 levels), 20 of 20 planted faults caught, 3 of 3 goals met and 19 of 19 figures within the record.
-The tagged commit adds to b74daac only the run's record, the README and these notes. The first
+Commit 7d8dcd2 adds to b74daac only the run's record, the README and these notes. The first
 release run, ``r10_release``, had failed on six planted faults that found no routed netlist, a fault
 of ``make signoff`` that commit e9af493 mended.
 
