@@ -1,5 +1,5 @@
 r13_macro_gating: the macro gating ECO and its first whole sign-off run
-======================================================================
+=======================================================================
 
 The ECO of release 1.1 gates each macro's clock by its bank's chip enable (Silverweed-SIC
 specification, section Release 1.1). We built release 1.0 from the frozen RTL and scripts with

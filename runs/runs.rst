@@ -175,6 +175,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,124 um² of cells, 64.6%
      - 81,626
 
+   * - r14_release
+     - 0925fc1, built from an empty folder
+     - 13
+     - release run of 1.0 and 1.1; 1.0 SIGNOFF PASS with faults 20 of 20 and record 19 of 19;
+       1.1 SIGNOFF PASS with faults 3 of 3 and record 19 of 19; hand-off of both built
+     - +20.8 ps (1.0), +21.3 ps (1.1)
+     - 0
+     - +12.1 ps
+     - not reported
+     - 0 violations, 87,530 and 87,577 markers in stock rules not judged
+     - 12,105 and 12,124 um² of cells, 64.6%
+     - 81,480 and 81,626
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -202,6 +215,8 @@ The records are:
 - r13_macro_gating, the ECO that gates the macro clocks on the layout of release 1.0, its gate
   stage and repair, the three goldens tried for its equivalence check, and its first whole
   sign-off run, which wrote its record.
+- r14_release, the release run of both releases on a clean checkout built from an empty folder,
+  and the hand-off sets of 1.0 and 1.1 built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
