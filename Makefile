@@ -9,6 +9,10 @@ CI := build/ci
 SIGNOFF_CONFIG ?= signoff/sic.toml
 PYTHON_EXE ?= python3
 DESIGN ?= design.json
+# The functional constraints and the clock stage's script; the 1.15 GHz grade
+# gives its own, and the released builds take these defaults.
+FUNC_SDC ?= constraints/func.sdc
+CTS_SCRIPT ?= flow/cts.tcl
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: tap-report all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
@@ -37,12 +41,12 @@ $(KIT)/kit.mk: $(FLOW)/stamps/kit
 	python3 kit/make_kit.py --out $(KIT)
 
 # SYNTHESIS
-STAMP_synth = tools/synth.tcl constraints/func.sdc $(KIT)/kit.mk $(RTL)
+STAMP_synth = tools/synth.tcl $(FUNC_SDC) $(KIT)/kit.mk $(RTL)
 synth: $(FLOW)/synth/sic.v
 $(FLOW)/stamps/synth: $(KIT)/kit.mk
 $(FLOW)/synth/sic.v: $(KIT)/kit.mk $(FLOW)/stamps/synth
 	@mkdir -p $(@D)
-	$(call timed,$(SYNTHESIZE) $(KIT)/kit.tcl constraints/func.sdc $@ $(FLOW)/synth $(THREADS) $(RTL),synth)
+	$(call timed,$(SYNTHESIZE) $(KIT)/kit.tcl $(FUNC_SDC) $@ $(FLOW)/synth $(THREADS) $(RTL),synth)
 
 # LAYOUT STAGES
 LAYOUT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=$(THREADS) \
@@ -60,16 +64,16 @@ $(FLOW)/$(1).odb: $(2) $(FLOW)/stamps/$(1)
 	$$(call timed,$(LAYOUT_ENV) $(if $(6),$(6),FLOW_CORNERS=SS) FLOW_SDC=$(5) FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ $$(PLACE_AND_ROUTE) $(3),$(1))
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(FLOW)/synth/sic.v,flow/floorplan.tcl,constraints/func.sdc,constraints/func.sdc))
-$(eval $(call layout_stage,2_macros,$(FLOW)/1_floorplan.odb,flow/macros.tcl,constraints/func.sdc,constraints/func.sdc))
-$(eval $(call layout_stage,3_pins,$(FLOW)/2_macros.odb,flow/pins.tcl,constraints/func.sdc,constraints/func.sdc))
-$(eval $(call layout_stage,4_taps,$(FLOW)/3_pins.odb,flow/taps.tcl,constraints/func.sdc,constraints/func.sdc))
-$(eval $(call layout_stage,5_grid,$(FLOW)/4_taps.odb,flow/grid.tcl,constraints/func.sdc,constraints/func.sdc))
+$(eval $(call layout_stage,1_floorplan,$(FLOW)/synth/sic.v,flow/floorplan.tcl,$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,2_macros,$(FLOW)/1_floorplan.odb,flow/macros.tcl,$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,3_pins,$(FLOW)/2_macros.odb,flow/pins.tcl,$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,4_taps,$(FLOW)/3_pins.odb,flow/taps.tcl,$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,5_grid,$(FLOW)/4_taps.odb,flow/grid.tcl,$(FUNC_SDC),$(FUNC_SDC)))
 $(eval $(call layout_stage,6_scan,$(FLOW)/5_grid.odb,scripts/scan_swap.tcl,,))
-$(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,constraints/func.sdc scripts/scan_stitch.tcl,constraints/func.sdc))
-$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/cts.tcl,constraints/func.sdc,constraints/func.sdc,$(BOTH_CORNERS)))
-$(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,constraints/func.sdc,constraints/func.sdc,$(TREE_BUILT)))
-$(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,constraints/func.sdc flow/eco_repair.tcl,constraints/func.sdc,$(TREE_BUILT)))
+$(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,$(FUNC_SDC) scripts/scan_stitch.tcl,$(FUNC_SDC)))
+$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,$(CTS_SCRIPT),$(FUNC_SDC),$(FUNC_SDC),$(BOTH_CORNERS)))
+$(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,$(FUNC_SDC),$(FUNC_SDC),$(TREE_BUILT)))
+$(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,$(FUNC_SDC) flow/eco_repair.tcl,$(FUNC_SDC),$(TREE_BUILT)))
 
 floorplan: $(FLOW)/6_scan.odb
 place: $(FLOW)/7_place.odb
@@ -140,12 +144,12 @@ equivalence: $(FLOW)/synth/sic.v $(CHECKS)/netlist.v
 
 clock-report: $(LAST).def
 	@mkdir -p $(CHECKS)/clock_report
-	KIT_TCL=$(KIT)/kit.tcl CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report/clock.csv \
+	KIT_TCL=$(KIT)/kit.tcl CHECK_SDC=$(FUNC_SDC) CHECK_DEF=$< CHECK_REPORT=$(CHECKS)/clock_report/clock.csv \
 		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 # The accumulate cycle of the taps (design review DR-6), at placement and on
 # the routed layout with its extracted parasitics.
-TAP_REPORT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=4 FLOW_CORNERS=SS FLOW_SDC=constraints/func.sdc \
+TAP_REPORT_ENV = KIT_TCL=$(KIT)/kit.tcl FLOW_THREADS=4 FLOW_CORNERS=SS FLOW_SDC=$(FUNC_SDC) \
 	FLOW_NETLIST= FLOW_OUTPUT=
 tap-report: $(FLOW)/7_place.odb $(LAST).odb
 	@mkdir -p $(CHECKS)/tap_update
@@ -166,7 +170,7 @@ FLOW_LIBRARY = Makefile design.json kit/make_kit.py tools/tools.mk tools/synth.t
 handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/sdc/func_views.sdc
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF)/sdc/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 		KIT_TCL=$(KIT)/kit.tcl VIEW_CORNER=$$corner VIEW_DB=$(LAST).odb VIEW_SPEF=$(LAST).spef \
 		VIEW_SDC=$(HANDOFF)/sdc/func_views.sdc VIEW_OUT=$(HANDOFF) $(PLACE_AND_ROUTE) -threads 4 flow/views.tcl > $(HANDOFF)/logs/views_$$corner.log 2>&1 \
@@ -174,12 +178,12 @@ handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	done
 	cp $(LAST).gds $(HANDOFF)/sic.gds
 	cp $(CHECKS)/netlist.v $(HANDOFF)/sic.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	cp $(FUNC_SDC) constraints/shift.sdc $(HANDOFF)/sdc/
 	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(HANDOFF)/sic.gds --netlist $(HANDOFF)/sic.v \
 		--lef $(KIT)/lef/*.lef --out $(HANDOFF)/vt > $(HANDOFF)/logs/vt_report.log 2>&1 \
 		|| { cat $(HANDOFF)/logs/vt_report.log; exit 1; }
 	tar --sort=name --mtime=@0 --owner=0 --group=0 --numeric-owner -cf - $(FLOW_LIBRARY) | gzip -n > $(HANDOFF)/sic_flow.tar.gz
-	@for view in sic.gds sic.lef sic.v vt/vt.txt sic_flow.tar.gz sdc/func.sdc sdc/shift.sdc sdc/func_views.sdc \
+	@for view in sic.gds sic.lef sic.v vt/vt.txt sic_flow.tar.gz sdc/$(notdir $(FUNC_SDC)) sdc/shift.sdc sdc/func_views.sdc \
 		$(foreach c,$(VIEW_CORNERS),sic_$(c).lib sic_$(c).spef); do \
 		[ -s $(HANDOFF)/$$view ] || { echo "handoff: $$view is missing"; exit 1; }; done
 	@{ echo "run: $(HANDOFF_RUN)"; \
@@ -198,7 +202,7 @@ handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 VIEW_CHECK ?= $(CHECKS)/view_check
 view-check: $(LAST).def
 	$(PYTHON_EXE) scripts/view_check.py --views $(HANDOFF) --def $(LAST).def --kit $(KIT)/kit.tcl \
-		--corners SS FF --threads 4 --out $(VIEW_CHECK)
+		--corners SS FF --threads 4 --sdc $(FUNC_SDC) --out $(VIEW_CHECK)
 
 # SIGN-OFF
 # From a clean build to GDS, release 1.0 and the macro gating ECO on it, then
@@ -218,25 +222,34 @@ signoff:
 	$(MAKE) -j 2 checks macro-gating-checks
 
 # CI
-# The function checks, the early sign-off run on the placed design and the rest
-# of the layout with its checks run side by side, each on its own share of the
-# cores. Every job runs to its end, and a failure of any fails CI.
-CI_FUNCTION_CORES ?= 7
-CI_EARLY_CORES ?= 3
+# The function checks, the early sign-off run on the placed design, the rest
+# of the layout with its checks, and the 1.15 GHz grade's layout with its
+# checks run side by side, each on its own share of the cores. Every job runs
+# to its end, and a failure of any fails CI.
+CI_FUNCTION_CORES ?= 6
+CI_EARLY_CORES ?= 2
 CI_LAYOUT_THREADS ?= 5
-.PHONY: ci-function ci-early ci-layout
+CI_GRADE_THREADS ?= 3
+.PHONY: ci-function ci-early ci-layout ci-grade
 
 # The patched copy of the macro gating ECO is synthesized first, since both
-# the function job and the layout job read it.
+# the function job and the layout job read it; the grade's copy is written
+# first, since the function job reads its design file.
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating
-	$(MAKE) --no-print-directory -j 3 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-		ci-function ci-early ci-layout
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+		ci-function ci-early ci-layout ci-grade
 
+# While the grade's RTL equals release 1.1's copy, coverage and mutants of
+# release 1.1 stand for it, and the grade's configuration runs only its lock,
+# design and bench checks (design review DR-17).
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function_macro_gating
+	if diff -r -q $(ECO)/rtl $(GRADE)/rtl; then checks=lock,design,bench; \
+	else echo "ci: the grade's RTL differs from release 1.1's copy"; checks=lock,design,bench,coverage,mutants; fi; \
+	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_CORES) --only $$checks --out $(CI)/function_grade_1150
 
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
@@ -249,7 +262,26 @@ ci-layout: $(FLOW)/7_place.def
 	$(MAKE) route-check
 	$(MAKE) -j 5 macro-gating-ci scan-shift four-state equivalence vt-report check-floorplan
 
+# The grade's synthesis and layout, its route check and its two proofs.
+ci-grade:
+	$(MAKE) THREADS=$(CI_GRADE_THREADS) grade-1150-ci
+
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
 
 include eco/macro_gating.mk
+include eco/grade_1150.mk
+
+# RELEASED BUILDS
+# Release 1.0's ECO-stage database and release 1.1's repaired database must be
+# byte for byte those of the release run r14_release, whose hand-off manifests
+# are kept in runs/r14_release (design review DR-16).
+.PHONY: released-check
+released-check: $(LAST).odb $(ECO)/2_repair.odb
+	@status=0; for pair in "$(LAST).odb runs/r14_release/handoff_1_0.MANIFEST" \
+		"$(ECO)/2_repair.odb runs/r14_release/handoff_1_1.MANIFEST"; do \
+		set -- $$pair; expected=$$(sed -n "s|^layout: \([0-9a-f]*\)  $$1\$$|\1|p" $$2); \
+		actual=$$(sha256sum $$1 | cut -d' ' -f1); \
+		if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "released-check: PASS: $$1 $$actual"; \
+		else echo "released-check: FAIL: $$1 is $$actual, $$2 gives '$$expected'"; status=1; fi; \
+	done; exit $$status

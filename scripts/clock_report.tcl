@@ -29,7 +29,13 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # CLOCK ARRIVAL
 # The slow corner with the routed parasitics, in the functional mode.
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+# The functional constraints of the build, the released ones unless the
+# caller names others (the 1.15 GHz grade).
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    read_sdc $::env(CHECK_SDC)
+} else {
+    read_sdc constraints/func.sdc
+}
 set_propagated_clock [all_clocks]
 source $kit_rc
 define_process_corner -ext_model_index 0 slow

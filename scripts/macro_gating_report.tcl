@@ -8,7 +8,13 @@ foreach library [concat $kit_libs($corner) $kit_macro_lib] { read_liberty $libra
 read_db $layout.odb
 read_spef $layout.spef
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+# The functional constraints of the build, the released ones unless the
+# caller names others (the 1.15 GHz grade).
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    read_sdc $::env(CHECK_SDC)
+} else {
+    read_sdc constraints/func.sdc
+}
 set_propagated_clock [all_clocks]
 source $kit_rc
 
