@@ -657,3 +657,31 @@ after a read, so the difference never reaches a register or a port.
 The layout of release 1.1 is the layout of release 1.0 changed by an ECO, which puts a clock gate
 in the place of each macro's clock buffer (section Clock tree). The gate placed there is an ICGx4,
 because the wrapper's ICGx1 is too weak to drive the macro's clock pin within its slew limit.
+
+Release 1.2: a 1.15 GHz grade
+-----------------------------
+
+Release 1.2 is a speed grade of release 1.1 for front ends that sample at 1.15 GS/s. Its function
+is release 1.1's, unchanged: the RTL is the released RTL with release 1.1's macro gating patch, and
+the released bench runs on it unchanged. At 1.15 GS/s the 32,768-sample delay line spans 28.5 us.
+
+=====================  ===================================================================
+item                   release 1.2
+=====================  ===================================================================
+``clk_smp``            870 ps (1.149 GHz); ``clk_cfg`` 8 ns as released
+port budgets           as released, in picoseconds, each from the clock's mean arrival
+scan shift             10 ns on both clocks, with the released shift constraints
+outline, pins          release 1.1's: outline, pin places and pin order unchanged
+floorplan              release 1.0's: macro field, power grid, channel taps, pass-through
+=====================  ===================================================================
+
+The grade has its own functional constraints, the released ones with the ``clk_smp`` period at
+870 ps. The bounds on the clock-domain crossings stay at the released 909 ps. For the request,
+acknowledge and bundle paths that is within the two cycles of 870 ps that each handshake gives its
+levels and held data to settle. The reset pins reach only the first stages of their synchronizers,
+where 909 ps is 1.04 periods of the grade's clock; the second stage resolves what the first takes.
+
+The grade is laid out anew from its own synthesis at 870 ps with the released stages. Its clock
+stage keeps each macro on its clock gate: the gate leaves the clock net before the tree, is fed
+after it from the net of the nearest ungated leaf buffer, and stands beside the macro's clock pin
+as an ICGx4 (section Clock tree), as the ECO of release 1.1 placed it.
