@@ -205,21 +205,43 @@ view-check: $(LAST).def
 		--corners SS FF --threads 4 --sdc $(FUNC_SDC) --out $(VIEW_CHECK)
 
 # SIGN-OFF
-# From a clean build to GDS, release 1.0 and the macro gating ECO on it, then
-# the whole sign-off of each and the project's checks on each. SIGNOFF_FLAGS
-# takes --record or --release. The planted faults of the scan shift,
-# four-state and Vt checks read the routed netlist, so it is written before
-# the sign-off runs. The two sign-off runs go one after the other, since each
-# needs most of the memory.
+# From a clean build: release 1.0 to GDS with the macro gating ECO on it, and
+# beside them the 1.15 GHz grade; then the check that both releases rebuilt
+# byte for byte, the whole sign-off of the three configurations, and the
+# project's checks on the three builds. SIGNOFF_FLAGS takes --record or
+# --release. The planted faults of the scan shift, four-state and Vt checks
+# read the routed netlist, so it is written before the sign-off runs.
+# SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
+# since one run alone leaves most cores idle in its long steps; the memory
+# sets how many fit.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE ?= 2
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic signoff-sic-1150
+.PHONY: signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
 signoff:
-	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO)
+	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE)
+	$(MAKE) kit
+	$(MAKE) -j 2 signoff-released-layout signoff-grade-layout
+	$(MAKE) released-check
+	$(MAKE) -k -j $(SIGNOFF_SIDE) $(SIGNOFF_RUNS)
+	$(MAKE) -j 3 checks macro-gating-checks grade-1150-checks
+
+signoff-released-layout:
 	$(MAKE) gds $(CHECKS)/netlist.v
 	$(MAKE) macro-gating-layout
 	$(ECO_MAKE) $(ECO)/checks/netlist.v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) -j 2 checks macro-gating-checks
+
+signoff-grade-layout:
+	$(MAKE) -o $(KIT)/kit.mk THREADS=7 grade-1150
+
+# Make starts them in the order listed, the longest first.
+signoff-sic-macro-gating:
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-sic:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-sic-1150:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI
 # The function checks, the early sign-off run on the placed design, the rest
