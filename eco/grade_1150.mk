@@ -14,7 +14,7 @@ GRADE_PERIOD_NS := 0.870
 GRADE_PATCHES := eco/macro_gating.patch
 
 .PHONY: grade-1150 grade-1150-copy grade-1150-synth grade-1150-place grade-1150-route grade-1150-layout \
-	grade-1150-reports grade-1150-checks grade-1150-signoff grade-1150-ci grade-1150-handoff grade-1150-view-check
+	grade-1150-reports grade-1150-restart grade-1150-checks grade-1150-signoff grade-1150-ci grade-1150-handoff grade-1150-view-check
 
 ifneq ($(FLOW),$(GRADE))
 $(GRADE)/stamps/%: FORCE
@@ -79,12 +79,27 @@ $(GRADE)/reports/gating_%.txt: grade-1150-layout scripts/macro_gating_report.tcl
 
 grade-1150-reports: $(GRADE_REPORTS)
 
+# RESTART AT THE GRADE'S CLOCK RATIO
+# The committed case restart_far places each restart's window of candidate
+# origins by the released clock ratio, 44 clk_cfg cycles to 387.2 clk_smp
+# cycles, so at 870 ps the locked bench's third restart leaves its window
+# and test=restart fails on any RTL. This check generates restart_far at
+# 870 ps and runs the locked bench's test=restart on the grade's RTL with it.
+$(GRADE)/restart/cases/restart_far/expect.hex: model/make_cases.py $(wildcard model/*.py)
+	rm -rf $(GRADE)/restart/cases
+	mkdir -p $(GRADE)/restart
+	SIC_CASES=$(GRADE)/restart/cases SIC_SMP_PERIOD_NS=$(GRADE_PERIOD_NS) python3 model/make_cases.py restart_far \
+		> $(GRADE)/restart/cases.log 2>&1 || { cat $(GRADE)/restart/cases.log; exit 1; }
+
+grade-1150-restart: $(GRADE)/design.json $(GRADE)/restart/cases/restart_far/expect.hex
+	tools/bench_case.sh $(GRADE)/restart/run $(GRADE)/design.json restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
+
 grade-1150: grade-1150-layout grade-1150-reports
 
 # CHECKS
 # The project's checks on the grade's build; the proofs take the grade's own
 # synthesis, of which the routed netlist is the layout.
-grade-1150-checks: grade-1150
+grade-1150-checks: grade-1150 grade-1150-restart
 	$(GRADE_MAKE) scan-shift four-state vt-report equivalence clock-report tap-report check-floorplan route-check
 
 grade-1150-signoff: grade-1150
@@ -92,7 +107,7 @@ grade-1150-signoff: grade-1150
 
 # CI runs the grade's synthesis and layout through the ECO stage, its route
 # check and both proofs.
-grade-1150-ci: $(GRADE)/design.json $(KIT)/kit.mk
+grade-1150-ci: $(GRADE)/design.json $(KIT)/kit.mk grade-1150-restart
 	$(GRADE_MAKE) route-check
 	$(GRADE_MAKE) equivalence
 

@@ -14,7 +14,10 @@ import sic_model
 from sic_model import Registers, run, to_signed
 
 ROOT = Path(__file__).resolve().parent.parent
-CASES = ROOT / "tests" / "cases"
+# The committed cases are written to tests/cases at the released clk_smp
+# period. SIC_CASES and SIC_SMP_PERIOD_NS write them elsewhere for another
+# period, as the 1.15 GHz grade's restart check does.
+CASES = Path(os.environ.get("SIC_CASES", ROOT / "tests" / "cases"))
 N_TAPS = 13
 CENTRE = N_TAPS // 2
 MAX_LATENCY = 64
@@ -589,7 +592,7 @@ RESTART_CANDIDATES = 64
 
 
 # RESTART TRAIN
-SMP_PERIOD_NS = 0.909
+SMP_PERIOD_NS = float(os.environ.get("SIC_SMP_PERIOD_NS", "0.909"))
 CFG_PERIOD_NS = 8.0
 TRAIN_SPACING = 44
 TRAIN_RESTARTS = 40
