@@ -2,7 +2,8 @@
 # One run of the locked bench with a case folder of the caller's in place of
 # the committed one of the same name. The 1.15 GHz grade's restart check uses
 # it to run test=restart with restart_far generated at the grade's clock ratio.
-# usage: bench_case.sh OUT DESIGN_FILE TEST PERIOD_NS CASE_FOLDER
+# usage: bench_case.sh OUT DESIGN_FILE|NETLIST TEST PERIOD_NS CASE_FOLDER
+# A netlist (.v) runs with the kit's cell models in place of the RTL.
 set -euo pipefail
 out=$1
 design=$2
@@ -20,8 +21,11 @@ cp -r "$case_folder" "$out/tests/cases/"
 python3 scripts/cell_models.py --out "$out/cells.v" > /dev/null
 {
     readlink -f "$out/cells.v"
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
-        | while read -r source; do readlink -f "$source"; done
+    case $design in
+        *.v) readlink -f "$design" ;;
+        *) python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
+            | while read -r source; do readlink -f "$source"; done ;;
+    esac
     readlink -f tb/models/fakeram_256x64.sv
     readlink -f tb/sic_tb.sv
 } > "$out/bench.f"
