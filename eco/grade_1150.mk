@@ -84,15 +84,20 @@ grade-1150-reports: $(GRADE_REPORTS)
 # origins by the released clock ratio, 44 clk_cfg cycles to 387.2 clk_smp
 # cycles, so at 870 ps the locked bench's third restart leaves its window
 # and test=restart fails on any RTL. This check generates restart_far at
-# 870 ps and runs the locked bench's test=restart on the grade's RTL with it.
+# 870 ps and runs the locked bench's test=restart on the grade with it.
 $(GRADE)/restart/cases/restart_far/expect.hex: model/make_cases.py $(wildcard model/*.py)
 	rm -rf $(GRADE)/restart/cases
 	mkdir -p $(GRADE)/restart
 	SIC_CASES=$(GRADE)/restart/cases SIC_SMP_PERIOD_NS=$(GRADE_PERIOD_NS) python3 model/make_cases.py restart_far \
 		> $(GRADE)/restart/cases.log 2>&1 || { cat $(GRADE)/restart/cases.log; exit 1; }
 
-grade-1150-restart: $(GRADE)/design.json $(GRADE)/restart/cases/restart_far/expect.hex
-	tools/bench_case.sh $(GRADE)/restart/run $(GRADE)/design.json restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
+# It runs on the RTL, the synthesized netlist and the routed one, as sign-off's
+# bench and gate-level runs do.
+grade-1150-restart: $(GRADE)/design.json $(GRADE)/restart/cases/restart_far/expect.hex $(KIT)/kit.mk
+	$(GRADE_MAKE) $(GRADE)/checks/netlist.v
+	tools/bench_case.sh $(GRADE)/restart/rtl $(GRADE)/design.json restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
+	tools/bench_case.sh $(GRADE)/restart/synth $(GRADE)/synth/sic.v restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
+	tools/bench_case.sh $(GRADE)/restart/route $(GRADE)/checks/netlist.v restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
 
 grade-1150: grade-1150-layout grade-1150-reports
 
