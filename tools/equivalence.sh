@@ -89,6 +89,11 @@ fi
 
 # CHECK
 echo "liberty_files: [$names]" >> "$out/job.yaml"
+# EQUIVALENCE_BUDGET_S replaces the job's wall budget for a proof known to be
+# long, such as the macro gating ECO's route proof.
+if [ -n "${EQUIVALENCE_BUDGET_S:-}" ]; then
+    sed -i "s/^budget_wall_s: .*/budget_wall_s: $EQUIVALENCE_BUDGET_S/" "$out/job.yaml"
+fi
 cd "$out"
 start=$(date +%s)
 status=0
