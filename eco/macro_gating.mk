@@ -113,6 +113,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(ECO)/synth/sic.v F
 
 # The equivalence proofs take the copy's synthesis: the RTL against it, under
 # its own stages, and it against the routed netlist, register by register.
+# The second took 762 to 839 s alone and ran out of its 1,200 s on a loaded
+# machine, so it gets 2,400 s.
 # Sign-off proves the golden against the routed netlist.
 ECO_PROOF_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v FLOW=$(COPY) LAST=$(ECO)/2_repair \
 	CHECKS=$(ECO)/checks DESIGN=$(ECO)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG)
@@ -123,11 +125,11 @@ macro-gating-route-check: macro-gating-layout
 # CI checks the routed ECO and proves its netlist.
 macro-gating-ci: $(ECO)/2_repair.def
 	$(ECO_MAKE) route-check
-	$(ECO_PROOF_MAKE) equivalence
+	EQUIVALENCE_BUDGET_S=2400 $(ECO_PROOF_MAKE) equivalence
 
 macro-gating-checks: macro-gating-layout
 	$(ECO_MAKE) scan-shift four-state vt-report clock-report
-	$(ECO_PROOF_MAKE) equivalence
+	EQUIVALENCE_BUDGET_S=2400 $(ECO_PROOF_MAKE) equivalence
 
 macro-gating-signoff: macro-gating-layout
 	$(ECO_MAKE) $(ECO)/checks/netlist.v
