@@ -212,11 +212,12 @@ view-check: $(LAST).def
 # --release. The planted faults of the scan shift, four-state and Vt checks
 # read the routed netlist, so it is written before the sign-off runs.
 # SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
-# since one run alone leaves most cores idle in its long steps; the memory
-# sets how many fit.
+# since one run alone leaves most cores idle in its long steps. One run of
+# 15 jobs beside a CI run took at most 38 GB of the 47, so three runs of five
+# jobs, fifteen in all, are taken to fit.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIDE ?= 2
-SIGNOFF_JOBS ?= 8
+SIGNOFF_SIDE ?= 3
+SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic signoff-sic-1150
 .PHONY: signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
 signoff:

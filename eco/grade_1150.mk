@@ -24,7 +24,7 @@ $(GRADE)/stamps/%: FORCE
 
 # THE GRADE'S COPY
 # Every source of the design file with the patches applied, and a design file
-# that lists the copy with clk_smp at 870 ps. The grade's constraints must be
+# that lists the copy with clk_smp at 870 ps and the grade's constraints. The grade's constraints must be
 # the released ones but for the clk_smp period, which is checked here.
 RELEASED_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP_grade_copy = design.json constraints/func.sdc $(GRADE_SDC) $(GRADE_PATCHES) $(RELEASED_SOURCES)
@@ -41,7 +41,8 @@ $(GRADE)/design.json: $(GRADE)/stamps/grade_copy
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 		clock = [c for c in design["clocks"] if c["port"] == "clk_smp"][0]; \
 		clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
-		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(GRADE) $(GRADE_PERIOD_NS)
+		design["flow"]["sdc"] = [sys.argv[3], "constraints/shift.sdc"]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(GRADE) $(GRADE_PERIOD_NS) $(GRADE_SDC)
 
 grade-1150-copy: $(GRADE)/design.json
 
