@@ -208,3 +208,62 @@ the fix that replaced it.
        the patched RTL and against the routed netlist.
      - ``r13_macro_gating``: the ECO configuration's ``rtl`` and ``equiv`` checks and both
        equivalence proofs on the ECO build; the planted fault ``released_golden``
+
+Release 1.2 review
+------------------
+
+Release 1.2 is a speed grade of release 1.1 with ``clk_smp`` at 870 ps (Silverweed-SIC
+specification, section Release 1.2). The plan's section for the grade was reviewed against the
+requirements, the plan and the released project, and the three cases below came of it; each holds.
+Their figures are the project's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The released clock stage takes every macro ``clk`` pin off its net before the tree and
+       hangs it afterwards on a new BUFx4 fed from the nearest ungated leaf. In a fresh build of
+       the gated copy that pin's net is the gate's output, so the 32 gates drive nothing and every
+       macro is clocked every cycle, as in release 1.1's planted fault ``gating_undone``:
+       ``equiv`` fails on the macro inputs, and power returns to about 200 mW against the 115 mW
+       goal.
+     - high
+     - The grade's own clock stage, ``flow/cts_gated.tcl``, which only the grade runs: each macro
+       stays on its gate, the gate leaves the net before the tree, is fed after it from the net
+       of the nearest ungated leaf, and stands beside the macro's clock pin as an ICGx4 (DR-13).
+       The released ``flow/cts.tcl`` is unchanged.
+     - ``r16_grade_signoff``: the macro clock reports of the grade (ICGx4 on all 32 banks, enable
+       setup at SS and hold at FF), ``equiv`` and the power goal of ``sic_1150``; the planted
+       fault ``dr15_released_clock_stage``, which builds the grade with the released clock stage
+   * - DR-16
+     - Every stage's content stamp hashes its script, ``flow/setup.tcl`` and the functional
+       constraints, and release 1.1's stages hash 1.0's ECO database. A grade setting written into
+       a released script would rerun 1.0's stages and change 1.1's after them, so neither release
+       would rebuild byte for byte. The Makefile named ``constraints/func.sdc`` everywhere, so
+       870 ps had nowhere else to go, and 870 ps in the shift constraints would break the 4.0 ns
+       scan port budgets.
+     - medium
+     - The grade's functional constraints ``constraints/func_1150.sdc`` and clock stage reach the
+       stages through the make variables ``FUNC_SDC`` and ``CTS_SCRIPT``, whose defaults are the
+       released files; shift keeps the released constraints at 10 ns. The grade has its own RTL
+       copy, ``build/grade_1150/rtl``. ``make released-check`` compares 1.0's ECO-stage database
+       and 1.1's repaired database with the sums in ``r14_release``'s hand-off manifests.
+     - The release run ``r17_release``: ``released-check`` on a clean clone, and ``sic_1150``'s
+       slack in the shift mode
+   * - DR-17
+     - CI took 2,013 s at release 1.1 against the 30-minute aim. The grade adds a synthesis, a
+       full layout, a route check, two proofs and a third set of function checks, and ``make
+       signoff`` a third sign-off run of about an hour.
+     - medium
+     - While the grade's RTL equals release 1.1's copy, CI runs only ``lock``, ``design`` and
+       ``bench`` of ``sic_1150`` beside the released function checks, and the grade's synthesis,
+       layout, route check and proofs against its own synthesis as a fourth job, with the cores
+       split 6/2/5/3. ``make signoff`` runs the three sign-off runs after the three layouts.
+     - A timed ``.ci/run`` from a clean clone with an empty HOME (README); ``r17_release`` with
+       the length of ``make signoff``
