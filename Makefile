@@ -210,7 +210,9 @@ view-check: $(LAST).def
 # byte for byte, the whole sign-off of the three configurations, and the
 # project's checks on the three builds. SIGNOFF_FLAGS takes --record or
 # --release. The planted faults of the scan shift, four-state and Vt checks
-# read the routed netlist, so it is written before the sign-off runs.
+# read the routed netlist, so it is written before the sign-off runs. The
+# project's checks run even where a sign-off run failed, and either failure
+# fails the target.
 # SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
 # since one run alone leaves most cores idle in its long steps. One run of
 # 15 jobs beside a CI run took at most 38 GB of the 47, so three runs of five
@@ -225,8 +227,10 @@ signoff:
 	$(MAKE) kit
 	$(MAKE) -j 2 signoff-released-layout signoff-grade-layout
 	$(MAKE) released-check
-	$(MAKE) -k -j $(SIGNOFF_SIDE) $(SIGNOFF_RUNS)
-	$(MAKE) -j 3 checks macro-gating-checks grade-1150-checks
+	$(MAKE) -k -j $(SIGNOFF_SIDE) $(SIGNOFF_RUNS); runs=$$?; \
+	$(MAKE) -k -j 3 checks macro-gating-checks grade-1150-checks; checks=$$?; \
+	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
+	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
 
 signoff-released-layout:
 	$(MAKE) gds $(CHECKS)/netlist.v
