@@ -348,3 +348,68 @@ On run ``r13_macro_gating`` the gates clock the macros 2 to 5 ps earlier than re
 buffers, the worst setup slack at SS is +21.3 ps, hold at FF is +12.1 ps, the skew at the port
 registers is 27.2 ps (22.4 ps in release 1.0), and the estimated power is 100.2 mW, with 0.80% of
 static drop. The supply pins, the pin places and the LEF are those of release 1.0.
+
+Release 1.2: the 1.15 GHz grade
+-------------------------------
+
+Release 1.2 is release 1.1's function laid out again with ``clk_smp`` at 870 ps (1.149 GHz), for
+front ends that sample at 1.15 GS/s (Silverweed-SIC specification, section Release 1.2). At
+1.15 GS/s the 32,768-sample delay line spans 28.5 us. The outline, the pin places, the pin order
+and the supply pins are those of release 1.1, so the chip's floorplan takes the grade in 1.1's
+place; the cells inside are placed and routed anew. ``clk_cfg`` stays at 8 ns, and every port
+budget stays as released, in picoseconds from the clock's mean arrival. ``make grade-1150-handoff``
+writes the grade's hand-off set under ``build/grade_1150/handoff``, in the form of 1.0's and 1.1's,
+with the grade's constraints ``constraints/func_1150.sdc``.
+
+The grade is not signed off. Its sign-off run fails only on the bench's ``test=restart``, whose
+locked case is tied to the released clock ratio; the grade's own restart check passes at 870 ps
+(README, Status).
+
+The clock figures below come from sign-off's clock check on the whole run ``r16_grade_signoff``.
+The mean arrival is the midpoint of early and late arrival over the ``clk_smp`` registers, without
+the macros, with derates; port registers are the registers on paths to and from the timed ports.
+
+=========================================  ========  ========  ========  ========  ========  ========
+figure (run ``r16_grade_signoff``)         ``clk_smp``                   ``clk_cfg``
+-----------------------------------------  ----------------------------  ----------------------------
+corner                                     SS        TT        FF        SS        TT        FF
+=========================================  ========  ========  ========  ========  ========  ========
+period                                     870 ps    870 ps    870 ps    8 ns      8 ns      8 ns
+mean arrival                               360.9 ps  259.1 ps  201.4 ps  171.4 ps  118.9 ps  90.0 ps
+port registers                             682       682       682       122       122       122
+port registers, farthest from the mean     23.6 ps   19.9 ps   17.4 ps   2.8 ps    3.5 ps    3.8 ps
+=========================================  ========  ========  ========  ========  ========  ========
+
+Sign-off's ``clk_smp`` skew is 35.5 ps, and the worst clock slew at TT 29.1 ps. The mean arrival
+of ``clk_smp`` at SS is 13 ps later than release 1.0's (347.9 ps), so the top's tree for the grade
+is balanced to the grade's own arrivals or views, not to 1.1's.
+
+Port slacks of the grade, from the same run in the functional mode (``scripts/port_slacks.py`` on
+sign-off's timing tables; the same script gives release 1.0's table above from ``r14_release``):
+
+=====================  ========  ==========  ===============  ================
+ports                  clock     outside     setup slack, SS  hold slack, FF
+                                 delay
+=====================  ========  ==========  ===============  ================
+``rx_tdata``           clk_smp   364 ps      140.7 ps         31.2 ps
+``rx_tvalid``          clk_smp   364 ps      149.8 ps         72.7 ps
+``rx_tready``          clk_smp   364 ps      219.6 ps         112.4 ps
+``tx_tdata``           clk_smp   455 ps      67.9 ps          43.5 ps
+``tx_tvalid``          clk_smp   455 ps      73.8 ps          49.2 ps
+``tx_tready``          clk_smp   455 ps      125.5 ps         115.0 ps
+``out_tdata``          clk_smp   409 ps      79.4 ps          81.9 ps
+``out_tvalid``         clk_smp   409 ps      104.5 ps         100.2 ps
+``out_tready``         clk_smp   409 ps      63.1 ps          43.1 ps
+``pass_in``            clk_smp   455 ps      63.3 ps          31.6 ps
+``pass_out``           clk_smp   455 ps      117.8 ps         69.2 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    4,088.1 ps       21.1 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,519.7 ps       66.0 ps
+``scan_in``            both      455 ps      71.0 ps          24.2 ps
+``scan_out``           both      455 ps      93.1 ps          54.4 ps
+=====================  ========  ==========  ===============  ================
+
+Each ``clk_smp`` port leg has 39 ps less of the period than in release 1.1. The ``out_tready``
+path into the fill counter, the worst of release 1.0, has +63.1 ps, since the grade's repair moved
+it to LVT cells; the grade's worst setup path, +21.9 ps, is inside the FIR. The worst setup slack
+at SS is +21.9 ps and the worst hold slack at FF +12.5 ps; the estimated power is 102.1 mW with
+1.22% of static drop; 84,081 placed cells, 0 SLVT.
