@@ -1,5 +1,5 @@
 r15_grade_study: setup timing of the 1.15 GHz grade, placed, after the tree and routed
-=====================================================================================
+======================================================================================
 
 The 1.15 GHz grade (Silverweed-SIC specification, section Release 1.2) is release 1.1's function
 with ``clk_smp`` at 870 ps. We built it with ``make grade-1150 THREADS=8`` at commit 94fcc6f: the
