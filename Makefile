@@ -214,11 +214,12 @@ view-check: $(LAST).def
 # project's checks run even where a sign-off run failed, and either failure
 # fails the target.
 # SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
-# since one run alone leaves most cores idle in its long steps. One run of
-# 15 jobs beside a CI run took at most 38 GB of the 47, so three runs of five
-# jobs, fifteen in all, are taken to fit.
+# since one run alone leaves most cores idle in its long steps. Each run's own
+# process holds up to 9 GB besides its jobs: in the release run r17_release
+# three runs of five jobs reached the machine's 47 GB and one was killed, and
+# two of five jobs took at most 42 GB, so two go side by side.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIDE ?= 3
+SIGNOFF_SIDE ?= 2
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic signoff-sic-1150
 .PHONY: signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
