@@ -413,3 +413,8 @@ path into the fill counter, the worst of release 1.0, has +63.1 ps, since the gr
 it to LVT cells; the grade's worst setup path, +21.9 ps, is inside the FIR. The worst setup slack
 at SS is +21.9 ps and the worst hold slack at FF +12.5 ps; the estimated power is 102.1 mW with
 1.22% of static drop; 84,081 placed cells, 0 SLVT.
+
+The grade's hand-off of the release run ``r17_release`` (commit 6fb43d0) has a LEF byte for byte
+release 1.1's. Its view check fails on one arc, ``out_tready`` hold at SS, where the view asks
+11.03 ps more than the block (pessimistic for the top); at FF, where hold binds, that arc differs
+by 3.51 ps, and every other arc lies within 5 ps.

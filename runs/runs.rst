@@ -188,6 +188,45 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,105 and 12,124 um² of cells, 64.6%
      - 81,480 and 81,626
 
+   * - r15_grade_study
+     - 94fcc6f, the 1.15 GHz grade from an empty grade folder
+     - 13
+     - grade placed, clock tree and routed; setup by unit and the worst paths read at each stage
+     - +20.9 ps (router's extraction, 870 ps)
+     - 0
+     - +12.5 ps (router's extraction)
+     - not reported
+     - 0 router violations
+     - not reported
+     - not reported
+
+   * - r16_grade_signoff
+     - c340c8b, on the build of r15_grade_study
+     - 13
+     - whole sign-off of the grade with record written; SIGNOFF FAIL on test=restart alone (bench,
+       coverage, mutants, gatesim), 26 checks passed, faults 3 of 3; 102.1 mW
+     - +21.9 ps (870 ps)
+     - 0
+     - +12.5 ps
+     - not reported
+     - 0 violations, 87,818 markers in stock rules not judged
+     - 12,431 um² of cells, 65.2%
+     - 84,081
+
+   * - r17_release
+     - 6fb43d0, built from an empty folder
+     - 13
+     - release run of the three configurations beside the lock; 1.0 SIGNOFF PASS (30 checks) and 1.1
+       SIGNOFF PASS (31 checks), both byte for byte; the grade's run killed by memory, run again by
+       hand: all checks pass but the four that run test=restart; grade hand-off built
+     - +20.8 (1.0), +21.3 (1.1), +21.9 ps (1.2, 870 ps)
+     - 0
+     - +12.1, +12.1, +12.5 ps
+     - not reported
+     - 0 violations in each
+     - 12,105, 12,124 and 12,431 um² of cells; 64.6%, 64.6%, 65.2%
+     - 81,480, 81,626 and 84,081
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -217,6 +256,12 @@ The records are:
   sign-off run, which wrote its record.
 - r14_release, the release run of both releases on a clean checkout built from an empty folder,
   and the hand-off sets of 1.0 and 1.1 built on it.
+- r15_grade_study, the 1.15 GHz grade through placement, the tree and routing, with its endpoints
+  under 50 ps by unit and its worst paths, all closed by layout.
+- r16_grade_signoff, the grade's first whole sign-off run, which wrote its record and found the
+  locked restart case tied to the released clock ratio.
+- r17_release, the release run of the three configurations on a clean checkout built from an
+  empty folder beside the lock, and the grade's hand-off built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
