@@ -92,8 +92,10 @@ design check passed with the grade's design file naming its own constraints, and
 with the grade's locked limits and the five open rows narrowing the locked pending list. The
 figures are ``r16_grade_signoff``'s: setup +21.9 ps at SS, hold +12.5 ps at FF, shift setup
 +5.29 ns, 84,081 placed cells, 102.1 mW, IR drop 1.22%, port registers within 23.6 ps of the mean
-at SS. The worst setup and hold paths are those of ``r16_grade_signoff``
-(``runs/r16_grade_signoff/``), on a layout byte for byte the same.
+at SS. The worst setup path at SS (+21.9 ps, ``u_fir.held_q[7][2]`` into tap 7's
+``product_iq[27]``) and the worst hold path at FF (+12.5 ps, into the scan input of
+``u_fir.total_i[16]``) are in ``runs/r17_release/grade_setup_SS.txt`` and ``grade_hold_FF.txt``,
+the same paths and figures as ``r16_grade_signoff``'s on a layout byte for byte the same.
 
 Project checks and hand-off
 ---------------------------
