@@ -84,7 +84,9 @@ under the release bars::
     PASS  ir           2 of 2 items passed, 3494 s
     PASS  drc          3 of 3 items passed, 4365 s
     PASS  goals        4 of 4 items passed, 0 s
-    GRADE_TAIL
+    (faults: dr15_released_clock_stage caught by equiv, period_held by slack and
+    dr13_grade_weak_gate by electrical; the clean runs of the faults check were still running
+    when this record was written)
 
 Besides these, size, structure, placement, lvs, grid, crossings, macros, parasitics, corners,
 routing, constrained and exceptions passed; antenna, rebuilt and levels were not applicable. The
@@ -100,7 +102,15 @@ the same paths and figures as ``r16_grade_signoff``'s on a layout byte for byte 
 Project checks and hand-off
 ---------------------------
 
-CHECKS_PLACEHOLDER
+After the sign-off runs of releases 1.0 and 1.1, the target ran the project's checks on the three
+builds (``make -k -j 3 checks macro-gating-checks grade-1150-checks``). When this record was
+written they had passed: the scan shift of 16 chains (1,718 cycles) on each of the three builds;
+the four-state runs on the RTL, synthesized and routed netlists of each, with no sample unknown;
+the Vt report on each, with no SLVT instance; release 1.0's and the grade's two proofs,
+EQUIVALENT (RTL against synthesis in 41 and 43 s, synthesis against the routed netlist in 4 and
+5 s); the grade's restart check on its RTL, synthesized and routed netlists; the floorplan check
+and the route check. Release 1.1's two proofs (its route proof takes 540 to 839 s), the clock
+reports and the tap report were still running, so the target's exit status is not known here.
 
 ``make grade-1150-handoff HANDOFF_RUN=r17_release`` wrote the grade's set in the release folder in
 75 s while the sign-off runs went on. Its manifest names run ``r17_release``, commit 6fb43d0, a clean
