@@ -14,9 +14,8 @@ import sic_model
 from sic_model import Registers, run, to_signed
 
 ROOT = Path(__file__).resolve().parent.parent
-# The committed cases are written to tests/cases at the released clk_smp
-# period. SIC_CASES and SIC_SMP_PERIOD_NS write them elsewhere for another
-# period, as the 1.15 GHz grade's restart check does.
+# The cases are written to tests/cases. SIC_CASES writes them elsewhere, as the
+# check that the committed cases regenerate unchanged does.
 CASES = Path(os.environ.get("SIC_CASES", ROOT / "tests" / "cases"))
 N_TAPS = 13
 CENTRE = N_TAPS // 2
@@ -85,8 +84,11 @@ def tap_magnitudes(taps):
 
 class Case:
     def __init__(self, name, registers, stimulus, echo=None, extra_writes=(), final_taps=FINAL_TAPS,
-                 keep_powers=True, note="", restart=None, tail=4000):
+                 keep_powers=True, note="", restart=None, tail=4000, stim_seed=None):
         self.name = name
+        # The filler of lines without a valid beat is seeded by the name's length, unless a case
+        # repeats another case's stimulus under a new name.
+        self.stim_seed = len(name) if stim_seed is None else stim_seed
         self.registers = registers
         self.stimulus = stimulus
         self.echo = echo
@@ -142,7 +144,7 @@ class Case:
         folder.mkdir(parents=True, exist_ok=True)
         writes = self.extra_writes + self.registers.writes()
         write_hex(folder / "writes.hex", 40, [address << 32 | (data & 0xFFFFFFFF) for address, data in writes])
-        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, len(self.name)))
+        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, self.stim_seed))
         write_hex(folder / "expect.hex", 24, [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in self.result.beats])
         write_hex(folder / "final.hex", 40, [address << 32 | (data & 0xFFFFFFFF)
                                              for address, data in self.final_entries()])
@@ -530,12 +532,14 @@ class RestartCase:
     """A COARSE write in mid-stream. The origin lands in a window of candidate lines after the write,
     because the bundle crosses the clocks, so every candidate has its own expected tail."""
 
-    def __init__(self, name, registers, stimulus, echo, write_line, coarse, candidates, recovers=True):
+    def __init__(self, name, registers, stimulus, echo, write_line, coarse, candidates, recovers=True,
+                 stim_seed=None):
         self.name = name
         self.write_line = write_line
         self.coarse = coarse
         self.first_line = write_line
-        self.cases = [Case(name, registers, stimulus, echo, restart=(write_line + offset, coarse), tail=200)
+        self.cases = [Case(name, registers, stimulus, echo, restart=(write_line + offset, coarse), tail=200,
+                           stim_seed=stim_seed)
                       for offset in range(candidates)]
         plain = Case(name, registers, stimulus, echo, tail=200)
         first = self.cases[0]
@@ -581,34 +585,68 @@ class RestartCase:
         write_hex(folder / "restart.hex", 32, control)
 
 
-def case_restart():
+def case_restart(name="restart"):
+    """One COARSE write in mid-stream with the loops at work. Its window of 64 candidate origins does
+    not depend on the clock ratio, so the 1.15 GHz grade's copy, restart_1150, holds the same files
+    (its stimulus filler keeps this case's seed)."""
     origin, before, after = 1100, 2500, 1500
     stimulus, echo, _ = scene(26, origin + before + after, origin, 1030.4, doppler_word=60)
     registers = tracking_registers(dll_en=1, fll_en=1, fll_prop=10, fll_int=12, coarse=1031)
-    return RestartCase("restart", registers, stimulus, echo, origin + before, 1029, RESTART_CANDIDATES)
+    return RestartCase(name, registers, stimulus, echo, origin + before, 1029, RESTART_CANDIDATES,
+                       stim_seed=len("restart"))
 
 
 RESTART_CANDIDATES = 64
 
 
 # RESTART TRAIN
-SMP_PERIOD_NS = float(os.environ.get("SIC_SMP_PERIOD_NS", "0.909"))
+RELEASED_SMP_PERIOD_NS = 0.909
+GRADE_SMP_PERIOD_NS = 0.870
 CFG_PERIOD_NS = 8.0
-TRAIN_SPACING = 44
 TRAIN_RESTARTS = 40
 TRAIN_CANDIDATES = 40
 TRAIN_LEAD = 8
 TRAIN_SETTLE = 16
+BANKS = 32
+WORD_SAMPLES = 4
+BANK_CYCLE = BANKS * WORD_SAMPLES
+
+
+def train_spacing(smp_period_ns):
+    """The clk_cfg cycles between two writes of a restart train at a clk_smp period. The rule: the
+    fewest cycles that move the origin a few clk_smp cycles past a whole number of 128-cycle bank
+    cycles, from 128/40 = 3.2 cycles (so that the 40 restarts of a run span a bank cycle) up to but not
+    including 4 (one word, so that no bank is stepped over). It gives 44 cycles (3.24 past three bank
+    cycles) at the released 909 ps and 70 (3.68 past five) at the grade's 870 ps."""
+    low, high = BANK_CYCLE / TRAIN_RESTARTS, WORD_SAMPLES
+    for spacing in range(1, 1000):
+        step = spacing * CFG_PERIOD_NS / smp_period_ns
+        if step >= BANK_CYCLE and low <= step % BANK_CYCLE < high:
+            return spacing
+    raise ValueError(f"no restart train spacing at {smp_period_ns} ns")
+
+
+def banks_reached(writes, coarses):
+    """For each restart latency of 0 to 127 clk_smp cycles, the banks that hold the first word of a
+    restart's window over the given restarts. The first sample of the window lies COARSE samples
+    before the origin, and the train has a receive beat in every line, so the bank is that sample's
+    word modulo 32; a latency adds to every origin alike, and the pattern repeats every bank cycle."""
+    return [len({(line + latency - coarse) // WORD_SAMPLES % BANKS for line, coarse in zip(writes, coarses)})
+            for latency in range(BANK_CYCLE)]
 
 
 class RestartTrain:
-    """COARSE writes every TRAIN_SPACING clk_cfg cycles with the taps frozen. Each origin lands in a
+    """COARSE writes every SPACING clk_cfg cycles with the taps frozen. Each origin lands in a
     window of candidate lines after its write, and with the loops off and no frequency offset a beat
     depends on the origin of the restart before it only within TRAIN_SETTLE lines of that origin. So
     every restart has its own short window of candidate beats, and all other beats are common."""
 
-    def __init__(self, name, registers, frozen, stimulus, freeze_write, freeze_line, first_write, coarses):
+    def __init__(self, name, registers, frozen, stimulus, freeze_write, freeze_line, first_write, coarses,
+                 smp_period_ns, spacing, stim_seed):
         self.name = name
+        self.smp_period_ns = smp_period_ns
+        self.spacing = spacing
+        self.stim_seed = stim_seed
         self.registers = registers
         self.frozen = frozen
         self.stimulus = stimulus
@@ -617,12 +655,20 @@ class RestartTrain:
         self.coarses = coarses
         self.checks = []
         self.figures = {}
-        step = TRAIN_SPACING * CFG_PERIOD_NS / SMP_PERIOD_NS
+        step = spacing * CFG_PERIOD_NS / smp_period_ns
         self.writes = [first_write + int(step * number) for number in range(len(coarses))]
         self.firsts = [line + TRAIN_LEAD for line in self.writes]
         self.windows = [(first, first + TRAIN_CANDIDATES + TRAIN_SETTLE) for first in self.firsts]
         self.expect(all(self.windows[number][1] < self.writes[number + 1] for number in range(len(coarses) - 1)),
                     "candidate windows end before the next write")
+        # The bank sweep (design review DR-18): in each run of TRAIN_RESTARTS restarts the window's
+        # first word lies in every bank, at every restart latency.
+        self.sweep = []
+        for start in range(0, len(coarses), TRAIN_RESTARTS):
+            reached = banks_reached(self.writes[start:start + TRAIN_RESTARTS], coarses[start:start + TRAIN_RESTARTS])
+            self.sweep.append((min(reached), max(reached)))
+            self.expect(min(reached) == BANKS, f"restarts {start + 1} to {start + TRAIN_RESTARTS} put the window's "
+                        f"first word in all {BANKS} banks at every latency ({min(reached)} to {max(reached)})")
         self.expect(all(stimulus.rx_valid[self.writes[0]:]), "receive beats in every line of the train")
 
         changes = [(freeze_line, frozen)]
@@ -645,7 +691,10 @@ class RestartTrain:
                      for result in self.results}
             distinct = distinct and len(tails) == TRAIN_CANDIDATES
         self.expect(distinct, f"all {TRAIN_CANDIDATES} candidate windows of each restart differ")
-        self.figures.update(restarts=len(coarses), candidates=TRAIN_CANDIDATES, lines=len(stimulus))
+        self.figures.update(restarts=len(coarses), candidates=TRAIN_CANDIDATES, lines=len(stimulus),
+                            smp_period_ps=round(smp_period_ns * 1000), spacing_cfg_cycles=spacing, step_cycles=step,
+                            past_bank_cycles=step % BANK_CYCLE,
+                            banks_reached=" and ".join(f"{low} to {high}" for low, high in self.sweep))
 
     def expect(self, condition, text):
         self.checks.append((bool(condition), text))
@@ -664,7 +713,7 @@ class RestartTrain:
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "writes.hex", 40, [address << 32 | (data & 0xFFFFFFFF)
                                               for address, data in self.registers.writes()])
-        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, len(self.name)))
+        write_hex(folder / "stim.hex", 43, stimulus_lines(self.stimulus, self.stim_seed))
         first = self.results[0]
         beats = [beat for beat, window in zip(first.beats, self.window_of) if window < 0]
         ctrl = self.frozen.cancel_en | self.frozen.adapt_en << 1 | self.frozen.dll_en << 2 | self.frozen.fll_en << 3
@@ -672,7 +721,7 @@ class RestartTrain:
                    self.freeze_write + 1, 0, 0x00, ctrl, 0, 0, 0, 0]
         for number, coarse in enumerate(self.coarses):
             window = [index for index, place in enumerate(self.window_of) if place == number]
-            control += [self.writes[number] + 1, TRAIN_SPACING if number else 0, 0x10, coarse, self.firsts[number] + 1,
+            control += [self.writes[number] + 1, self.spacing if number else 0, 0x10, coarse, self.firsts[number] + 1,
                         TRAIN_CANDIDATES, window[0], len(window)]
             for result in self.results:
                 beats += [result.beats[index] for index in window]
@@ -681,15 +730,18 @@ class RestartTrain:
         write_hex(folder / "restart.hex", 32, control)
 
 
-def case_restart_far():
+def case_restart_far(name="restart_far", smp_period_ns=RELEASED_SMP_PERIOD_NS, spacing=None):
     """The echo sits on tap 0, the taps are frozen in a receive gap, and two runs of forty restarts move
     the read position back and forth by one bank cycle. The new window's words then come from the
-    banks of the old window's words. The writes lie TRAIN_SPACING clk_cfg cycles apart, which moves the
-    origin by 3.24 cycles against the write counter from one restart to the next, so in each run the
-    window's first word lies in every bank for some origin, whatever the latency of the restart. In
-    the first run COARSE is 5 modulo 128, where a restart that fires in a write cycle loses that word
-    to the write and takes it again later. In the second run COARSE is 37 modulo 128, where no restart
-    loses it."""
+    banks of the old window's words. The writes lie train_spacing(period) clk_cfg cycles apart (44 at
+    909 ps), which moves the origin by a few cycles (3.24 at 909 ps) against the write counter from one
+    restart to the next, so in each run the window's first word lies in every bank for some origin,
+    whatever the latency of the restart. In the first run COARSE is 5 modulo 128, where a restart that
+    fires in a write cycle loses that word to the write and takes it again later. In the second run
+    COARSE is 37 modulo 128, where no restart loses it. The 1.15 GHz grade's copy, restart_1150_far,
+    is the same scenario at 870 ps (70 cycles, 3.68 past five bank cycles), with this case's seeds.
+    SPACING overrides the rule, to show the sweep check fail."""
+    spacing = train_spacing(smp_period_ns) if spacing is None else spacing
     delay = 1023
     coarse = delay + CENTRE
     other = coarse + 32
@@ -697,7 +749,7 @@ def case_restart_far():
     freeze_write = origin + converge + 10
     freeze = origin + converge + 100
     first_write = origin + converge + gap + 100
-    step = TRAIN_SPACING * CFG_PERIOD_NS / SMP_PERIOD_NS
+    step = spacing * CFG_PERIOD_NS / smp_period_ns
     lines = first_write + int(step * 2 * TRAIN_RESTARTS) + 200
     rx_valid = (np.arange(lines) >= origin).astype(np.int64)
     rx_valid[origin + converge:origin + converge + gap] = 0
@@ -705,7 +757,8 @@ def case_restart_far():
     registers = Registers(cancel_en=1, adapt_en=1, step=9, coarse=coarse)
     frozen = Registers(cancel_en=1, adapt_en=0, step=9, coarse=coarse)
     coarses = [base + 128 * ((number + 1) % 2) for base in (coarse, other) for number in range(TRAIN_RESTARTS)]
-    case = RestartTrain("restart_far", registers, frozen, stimulus, freeze_write, freeze, first_write, coarses)
+    case = RestartTrain(name, registers, frozen, stimulus, freeze_write, freeze, first_write, coarses,
+                        smp_period_ns, spacing, stim_seed=len("restart_far"))
     taps = case.results[0].taps
     magnitudes = tap_magnitudes(taps)
     case.figures.update(tap_0=magnitudes[0], next_tap=max(magnitudes[1:]))
@@ -790,8 +843,15 @@ def main():
         "collisions": case_collisions,
         "restart": case_restart,
         "restart_far": case_restart_far,
+        # The 1.15 GHz grade's restart cases (release 1.2.1), at its clk_smp period of 870 ps.
+        "restart_1150": lambda: case_restart("restart_1150"),
+        "restart_1150_far": lambda: case_restart_far("restart_1150_far", GRADE_SMP_PERIOD_NS),
+        # Not written by default: the grade's scenario with the released 44 cycles, on which the
+        # sweep check must fail.
+        "restart_1150_far_44": lambda: case_restart_far("restart_1150_far_44", GRADE_SMP_PERIOD_NS, spacing=44),
     }
-    names = sys.argv[1:] or list(builders)
+    defaults = [name for name in builders if not name.endswith("_44")]
+    names = sys.argv[1:] or defaults
     failures = 0
     CASES.mkdir(parents=True, exist_ok=True)
     for name in names:
