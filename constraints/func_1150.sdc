@@ -1,7 +1,9 @@
-# Functional constraints of the 1.15 GHz grade (release 1.2): the released
-# functional constraints with the clk_smp period at 870 ps. Every port budget,
-# uncertainty and derate is as released. Written from constraints/func.sdc by
-# changing only the period line.
+# Functional constraints of the 1.15 GHz grade (releases 1.2 and 1.2.1): the
+# released functional constraints with the clk_smp period at 870 ps, and the
+# five clock-domain crossing bounds, which the released file sets at one
+# clk_smp period, at one grade period, 870 ps. Every port budget, uncertainty
+# and derate is as released. Written from constraints/func.sdc by changing
+# only those six lines; scripts/grade_sdc_check.py checks that.
 # CLOCKS
 create_clock -name clk_smp -period 870 [get_ports clk_smp]
 create_clock -name clk_cfg -period 8000 [get_ports clk_cfg]
@@ -95,21 +97,21 @@ set snapshot_captures [get_pins -hierarchical u_cfg_sync.status_cfg*/D]
 
 # The resets are asynchronous at the pins and reach only the first stages of
 # their synchronizers, which allow one clk_smp period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}] -to $first_stages
+set_max_delay 870 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}] -to $first_stages
 set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}] -to $first_stages
 
 # Request and acknowledge levels enter the other domain through two-flop
 # synchronizers. One clk_smp period keeps the first stage's input settled well
 # inside the two cycles that the handshake allows.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_cfg] -to $first_stages
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_smp] -to $first_stages
+set_max_delay 870 -ignore_clock_latency -from [get_clocks clk_cfg] -to $first_stages
+set_max_delay 870 -ignore_clock_latency -from [get_clocks clk_smp] -to $first_stages
 set_false_path -hold -from [get_clocks clk_cfg] -to $first_stages
 set_false_path -hold -from [get_clocks clk_smp] -to $first_stages
 
 # The control bundle and the status snapshot are held in their source domain
 # from request to acknowledge, so their bits need only arrive within the two
 # synchronizer cycles of the request. One clk_smp period bounds their skew.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_cfg] -to $bundle_captures
+set_max_delay 870 -ignore_clock_latency -from [get_clocks clk_cfg] -to $bundle_captures
 set_false_path -hold -from [get_clocks clk_cfg] -to $bundle_captures
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_smp] -to $snapshot_captures
+set_max_delay 870 -ignore_clock_latency -from [get_clocks clk_smp] -to $snapshot_captures
 set_false_path -hold -from [get_clocks clk_smp] -to $snapshot_captures

@@ -1,20 +1,26 @@
-# RELEASE 1.2: THE 1.15 GHZ GRADE
+# RELEASES 1.2 AND 1.2.1: THE 1.15 GHZ GRADE
 # Release 1.1's function laid out again with clk_smp at 870 ps, on the released
 # outline, pins and floorplan. The grade has its own copy of the RTL, its own
-# functional constraints and its own clock stage script; every other stage is
-# the released one, run by the released rules in the grade's build folder.
-# Releases 1.0 and 1.1 take none of these files (design review DR-16).
+# functional constraints, its own clock stage script and its own restart cases;
+# every other stage is the released one, run by the released rules in the
+# grade's build folder. Releases 1.0 and 1.1 take none of these files (design
+# review DR-16).
 GRADE := build/grade_1150
 GRADE_SDC := constraints/func_1150.sdc
 GRADE_CTS := flow/cts_gated.tcl
 GRADE_CONFIG := signoff/sic_1150.toml
 GRADE_PERIOD_NS := 0.870
+GRADE_PERIOD_PS := 870
+# The grade's restart cases, generated at 870 ps (design review DR-18). The
+# bench runs CASE and CASE_far under test=restart.
+GRADE_CASES := restart_1150 restart_1150_far
+GRADE_RESTART_RUN := +test=restart +case=restart_1150
 # Patches on the released RTL, in order. The grade's own patches, if any, come
 # after release 1.1's.
 GRADE_PATCHES := eco/macro_gating.patch
 
 .PHONY: grade-1150 grade-1150-copy grade-1150-synth grade-1150-place grade-1150-route grade-1150-layout \
-	grade-1150-reports grade-1150-restart grade-1150-checks grade-1150-signoff grade-1150-ci grade-1150-handoff grade-1150-view-check
+	grade-1150-reports grade-1150-cases grade-1150-sdc-check grade-1150-checks grade-1150-signoff grade-1150-ci grade-1150-handoff grade-1150-view-check
 
 ifneq ($(FLOW),$(GRADE))
 $(GRADE)/stamps/%: FORCE
@@ -24,15 +30,16 @@ $(GRADE)/stamps/%: FORCE
 
 # THE GRADE'S COPY
 # Every source of the design file with the patches applied, and a design file
-# that lists the copy with clk_smp at 870 ps and the grade's constraints. The grade's constraints must be
-# the released ones but for the clk_smp period, which is checked here.
+# that lists the copy with clk_smp at 870 ps, the grade's constraints and the
+# grade's restart run in place of the released one; every other bench run is as
+# released. The grade's constraints must be the released ones with exactly the
+# clk_smp period and the five crossing bounds at 870 ps, which is checked here
+# (design review DR-19). This file is part of the copy's stamp (DR-21).
 RELEASED_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAMP_grade_copy = design.json constraints/func.sdc $(GRADE_SDC) $(GRADE_PATCHES) $(RELEASED_SOURCES)
+STAMP_grade_copy = eco/grade_1150.mk scripts/grade_sdc_check.py design.json constraints/func.sdc $(GRADE_SDC) \
+	$(GRADE_PATCHES) $(RELEASED_SOURCES)
 $(GRADE)/design.json: $(GRADE)/stamps/grade_copy
-	python3 -c 'import sys; lines = lambda path: [l for l in open(path) if not l.startswith("#")]; \
-		grade = [l.replace("-name clk_smp -period 870 ", "-name clk_smp -period 909 ") for l in lines(sys.argv[1])]; \
-		sys.exit(0 if grade == lines(sys.argv[2]) else sys.argv[1] + " differs from " + sys.argv[2] + " in more than the clk_smp period")' \
-		$(GRADE_SDC) constraints/func.sdc
+	python3 scripts/grade_sdc_check.py constraints/func.sdc $(GRADE_SDC) $(GRADE_PERIOD_PS)
 	rm -rf $(GRADE)/rtl
 	mkdir -p $(GRADE)/rtl
 	cp $(RELEASED_SOURCES) $(GRADE)/rtl/
@@ -42,7 +49,15 @@ $(GRADE)/design.json: $(GRADE)/stamps/grade_copy
 		clock = [c for c in design["clocks"] if c["port"] == "clk_smp"][0]; \
 		clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
 		design["flow"]["sdc"] = [sys.argv[3], "constraints/shift.sdc"]; \
-		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(GRADE) $(GRADE_PERIOD_NS) $(GRADE_SDC)
+		runs = design["bench"]["plusargs"]; \
+		assert runs.count("+test=restart") == 1, "design.json: one +test=restart run expected"; \
+		runs[runs.index("+test=restart")] = sys.argv[4]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
+		$(GRADE) $(GRADE_PERIOD_NS) $(GRADE_SDC) "$(GRADE_RESTART_RUN)"
+
+# The constraint check on its own, as CI runs it.
+grade-1150-sdc-check:
+	python3 scripts/grade_sdc_check.py constraints/func.sdc $(GRADE_SDC) $(GRADE_PERIOD_PS)
 
 grade-1150-copy: $(GRADE)/design.json
 
@@ -80,40 +95,40 @@ $(GRADE)/reports/gating_%.txt: grade-1150-layout scripts/macro_gating_report.tcl
 
 grade-1150-reports: $(GRADE_REPORTS)
 
-# RESTART AT THE GRADE'S CLOCK RATIO
-# The committed case restart_far places each restart's window of candidate
-# origins by the released clock ratio, 44 clk_cfg cycles to 387.2 clk_smp
-# cycles, so at 870 ps the locked bench's third restart leaves its window
-# and test=restart fails on any RTL. This check generates restart_far at
-# 870 ps and runs the locked bench's test=restart on the grade with it.
-$(GRADE)/restart/cases/restart_far/expect.hex: model/make_cases.py $(wildcard model/*.py)
-	rm -rf $(GRADE)/restart/cases
-	mkdir -p $(GRADE)/restart
-	SIC_CASES=$(GRADE)/restart/cases SIC_SMP_PERIOD_NS=$(GRADE_PERIOD_NS) python3 model/make_cases.py restart_far \
-		> $(GRADE)/restart/cases.log 2>&1 || { cat $(GRADE)/restart/cases.log; exit 1; }
-
-# It runs on the RTL, the synthesized netlist and the routed one, as sign-off's
-# bench and gate-level runs do.
-grade-1150-restart: $(GRADE)/design.json $(GRADE)/restart/cases/restart_far/expect.hex $(KIT)/kit.mk
-	$(GRADE_MAKE) $(GRADE)/checks/netlist.v
-	tools/bench_case.sh $(GRADE)/restart/rtl $(GRADE)/design.json restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
-	tools/bench_case.sh $(GRADE)/restart/synth $(GRADE)/synth/sic.v restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
-	tools/bench_case.sh $(GRADE)/restart/route $(GRADE)/checks/netlist.v restart $(GRADE_PERIOD_NS) $(GRADE)/restart/cases/restart_far
+# THE GRADE'S RESTART CASES
+# tests/cases/restart_1150 and restart_1150_far are generated by the case
+# generator at 870 ps from the scenario, seeds, restart count and window rule of
+# restart and restart_far, with the restart train's spacing derived from the
+# period (70 clk_cfg cycles; the generator checks that each run of 40 restarts
+# puts the window's first word in all 32 banks at every latency). This check
+# generates them again and fails unless they equal the committed files
+# (design review DR-20).
+grade-1150-cases:
+	rm -rf $(GRADE)/cases
+	mkdir -p $(GRADE)/cases
+	SIC_CASES=$(GRADE)/cases python3 model/make_cases.py $(GRADE_CASES) > $(GRADE)/cases.log 2>&1 \
+		|| { cat $(GRADE)/cases.log; echo "grade-1150-cases: the generator's checks failed"; exit 1; }
+	@cat $(GRADE)/cases.log
+	@for name in $(GRADE_CASES); do \
+		diff -r tests/cases/$$name $(GRADE)/cases/$$name > $(GRADE)/cases_$$name.diff 2>&1 \
+			|| { head -20 $(GRADE)/cases_$$name.diff; echo "grade-1150-cases: FAIL, tests/cases/$$name differs from its regeneration"; exit 1; }; \
+	done
+	@echo "grade-1150-cases: PASS, $(GRADE_CASES) regenerate byte for byte"
 
 grade-1150: grade-1150-layout grade-1150-reports
 
 # CHECKS
 # The project's checks on the grade's build; the proofs take the grade's own
 # synthesis, of which the routed netlist is the layout.
-grade-1150-checks: grade-1150 grade-1150-restart
+grade-1150-checks: grade-1150 grade-1150-cases grade-1150-sdc-check
 	$(GRADE_MAKE) scan-shift four-state vt-report equivalence clock-report tap-report check-floorplan route-check
 
 grade-1150-signoff: grade-1150
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 
 # CI runs the grade's synthesis and layout through the ECO stage, its route
-# check and both proofs.
-grade-1150-ci: $(GRADE)/design.json $(KIT)/kit.mk grade-1150-restart
+# check and both proofs, and the checks of its cases and constraints.
+grade-1150-ci: $(GRADE)/design.json $(KIT)/kit.mk grade-1150-cases grade-1150-sdc-check
 	$(GRADE_MAKE) route-check
 	$(GRADE_MAKE) equivalence
 
