@@ -100,3 +100,20 @@ name = "period_held"
 build = "cp build/eco/macro_gating/2_repair.def build/grade_1150/10_eco.def"
 fails = "slack"
 needs = ["$eco/2_repair.def"]
+
+# Design review DR-21: the grade's restart cases matter. The grade's design file
+# with the released restart run: the bench then runs the released cases, whose
+# restart windows follow the released clock ratio, at 870 ps.
+[[fault]]
+name = "dr21_released_restart_run"
+build = "sed -i 's/\"+test=restart +case=restart_1150\"/\"+test=restart\"/' build/grade_1150/design.json && grep -q '\"+test=restart\"' build/grade_1150/design.json"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*"]
+
+# Design review DR-18: mutant 14 of the default draw (bank 8's capture clock
+# inverted), which only a restart whose window lies on bank 8 shows, so only
+# the grade's bank sweep at 870 ps reaches it.
+[[fault]]
+patch = "tests/faults/dr18_grade_mutant14.patch"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*"]
