@@ -254,7 +254,6 @@ signoff-sic-1150:
 # of the layout with its checks, and the 1.15 GHz grade's layout with its
 # checks run side by side, each on its own share of the cores. Every job runs
 # to its end, and a failure of any fails CI.
-CI_FUNCTION_CORES ?= 6
 CI_EARLY_CORES ?= 2
 CI_LAYOUT_THREADS ?= 5
 CI_GRADE_THREADS ?= 3
@@ -269,15 +268,21 @@ ci:
 	$(MAKE) --no-print-directory -j 4 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
 		ci-function ci-early ci-layout ci-grade
 
-# While the grade's RTL equals release 1.1's copy, coverage and mutants of
-# release 1.1 stand for it, and the grade's configuration runs only its lock,
-# design and bench checks (design review DR-17).
+# The function checks of the three configurations run side by side, each on
+# CI_FUNCTION_JOBS cores: lock, design, bench, coverage and mutants. The grade
+# runs its own coverage and mutants at 870 ps on its own bench; release 1.1's
+# no longer stand for them (release 1.2.1).
+CI_FUNCTION_JOBS ?= 2
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: ci-function-sic ci-function-macro-gating ci-function-grade
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function
-	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/function_macro_gating
-	if diff -r -q $(ECO)/rtl $(GRADE)/rtl; then checks=lock,design,bench; \
-	else echo "ci: the grade's RTL differs from release 1.1's copy"; checks=lock,design,bench,coverage,mutants; fi; \
-	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_CORES) --only $$checks --out $(CI)/function_grade_1150
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-sic ci-function-macro-gating ci-function-grade
+ci-function-sic:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function
+ci-function-macro-gating:
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_macro_gating
+ci-function-grade:
+	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_grade_1150
 
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
