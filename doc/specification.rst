@@ -663,7 +663,9 @@ Release 1.2: a 1.15 GHz grade
 
 Release 1.2 is a speed grade of release 1.1 for front ends that sample at 1.15 GS/s. Its function
 is release 1.1's, unchanged: the RTL is the released RTL with release 1.1's macro gating patch, and
-the released bench runs on it unchanged. At 1.15 GS/s the 32,768-sample delay line spans 28.5 us.
+the released bench runs on it unchanged, with the grade's own restart cases in place of the
+released ones from release 1.2.1 on (section Release 1.2.1). At 1.15 GS/s the 32,768-sample delay
+line spans 28.5 us.
 
 =====================  ===================================================================
 item                   release 1.2
@@ -675,13 +677,58 @@ outline, pins          release 1.1's: outline, pin places and pin order unchange
 floorplan              release 1.0's: macro field, power grid, channel taps, pass-through
 =====================  ===================================================================
 
-The grade has its own functional constraints, the released ones with the ``clk_smp`` period at
-870 ps. The bounds on the clock-domain crossings stay at the released 909 ps. For the request,
-acknowledge and bundle paths that is within the two cycles of 870 ps that each handshake gives its
-levels and held data to settle. The reset pins reach only the first stages of their synchronizers,
-where 909 ps is 1.04 periods of the grade's clock; the second stage resolves what the first takes.
+The grade has its own functional constraints, the released ones with the ``clk_smp`` period and
+the five bounds on the clock-domain crossings at 870 ps. The released constraints bound each
+crossing at one ``clk_smp`` period, 909 ps, and say so in their comments; the grade's bound them at
+one grade period, so that its file says what its comments say. Release 1.2 had kept the bounds at
+909 ps; release 1.2.1 sets them at 870 ps. Nothing else in the file differs from the released one,
+and the project checks that line for line.
 
 The grade is laid out anew from its own synthesis at 870 ps with the released stages. Its clock
 stage keeps each macro on its clock gate: the gate leaves the clock net before the tree, is fed
 after it from the net of the nearest ungated leaf buffer, and stands beside the macro's clock pin
 as an ICGx4 (section Clock tree), as the ECO of release 1.1 placed it.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 is release 1.2 with its own restart cases and its crossing bounds at its own period.
+The design, its RTL, its ports and its floorplan are release 1.2's.
+
+In ``test=restart`` the bench streams a case ``NAME`` and then ``NAME_far``, and finds each
+restart's origin in a window of candidate lines after its ``COARSE`` write. The released cases
+``restart`` and ``restart_far`` place those windows by the released clock ratio. ``restart_far`` is a
+train of 80 restarts whose writes lie 44 ``clk_cfg`` cycles apart; at 909 ps that is 387.24
+``clk_smp`` cycles, 3.24 past three 128-cycle bank cycles, so each run of 40 restarts moves the
+origin across a whole bank cycle in steps of less than one word, and puts the window's first word in
+every one of the 32 banks, whatever the latency of the restart. At 870 ps the same 44 cycles are
+404.60 ``clk_smp`` cycles; the bench's writes then leave the case's windows, and the step of 20.6
+cycles past three bank cycles would reach only 30 or 31 banks in a run.
+
+The grade's cases, ``tests/cases/restart_1150`` and ``tests/cases/restart_1150_far``, are made by
+the case generator at a ``clk_smp`` period of 870 ps from the scenario, seeds, restart count and
+window rule of ``restart`` and ``restart_far``. The train's spacing follows from the period by the
+released rule: the fewest ``clk_cfg`` cycles that move the origin at least 128/40 = 3.2 and less
+than 4 ``clk_smp`` cycles past a whole number of bank cycles.
+
+======================  ==========================  ==========================
+train                   ``restart_far`` (909 ps)    ``restart_1150_far`` (870 ps)
+======================  ==========================  ==========================
+spacing                 44 ``clk_cfg`` cycles       70 ``clk_cfg`` cycles
+step                    387.24 cycles (3 x 128      643.68 cycles (5 x 128
+                        + 3.24)                     + 3.68)
+restarts                80, in two runs of 40       80, in two runs of 40
+window                  40 candidate lines from     40 candidate lines from
+                        line 8 after each write,    line 8 after each write,
+                        16 lines to settle          16 lines to settle
+banks reached           32 of 32 in each run at     32 of 32 in each run at
+                        every latency               every latency
+lines                   34,579                      55,094
+======================  ==========================  ==========================
+
+The generator checks that each run of 40 reaches all 32 banks at every restart latency from 0 to
+127 cycles, and fails otherwise (with 44 cycles at 870 ps it reaches 30 to 31). ``restart`` has one
+restart whose window of 64 candidates does not depend on the clock ratio, so ``restart_1150`` holds
+the same files as ``restart``. The released cases regenerate unchanged, and the grade's cases must
+regenerate byte for byte (``make grade-1150-cases``). The grade's design file runs
+``+test=restart +case=restart_1150`` in place of ``+test=restart``; every other run is as released.
