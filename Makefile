@@ -214,16 +214,29 @@ view-check: $(LAST).def
 # project's checks run even where a sign-off run failed, and either failure
 # fails the target.
 # SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
-# since one run alone leaves most cores idle in its long steps. Each run's own
-# process holds up to 9 GB besides its jobs: in the release run r17_release
-# three runs of five jobs reached the machine's 47 GB and one was killed, and
-# two of five jobs took at most 42 GB, so two go side by side.
+# since one run alone leaves most cores idle in its long steps. The schedule
+# rests on measured peaks of the machine's memory in use (47 GB in all): three
+# runs of five jobs filled it and one was killed (r17_release); release 1.0's
+# run beside 1.1's took at most 42 GB (r17_release); the grade's whole run with
+# its own coverage, mutants and five faults beside 1.1's took at most 38.2 GB,
+# 11 minutes in, each run's process tree up to 18.9 and 19.5 GB, and both ran
+# to their ends in 3 h 8 min (r18_grade_record). So two go side by side: the
+# grade and release 1.1 first, the measured pair and the two longest, and
+# release 1.0 in the first slot that frees. Make starts them in the order listed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE ?= 2
 SIGNOFF_JOBS ?= 5
-SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic signoff-sic-1150
-.PHONY: signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
+SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic-1150 signoff-sic
+.PHONY: signoff-steps signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
+# The whole target runs under scripts/memory_log.py, which logs the machine's
+# memory in use and each sign-off run's every 10 s to SIGNOFF_MEMORY, with the
+# peaks and the target's length and exit status at the end.
+SIGNOFF_MEMORY ?= build/signoff_memory.log
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_MEMORY))
+	python3 scripts/memory_log.py $(SIGNOFF_MEMORY) --every 10 -- $(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE)
 	$(MAKE) kit
 	$(MAKE) -j 2 signoff-released-layout signoff-grade-layout
@@ -241,7 +254,6 @@ signoff-released-layout:
 signoff-grade-layout:
 	$(MAKE) -o $(KIT)/kit.mk THREADS=7 grade-1150
 
-# Make starts them in the order listed, the longest first.
 signoff-sic-macro-gating:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-sic:
