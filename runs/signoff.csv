@@ -20,19 +20,19 @@ sic_1150,bench_cycles,46274
 sic_1150,bench_samples_per_cycle,1
 sic_1150,bench_window_end_ns,35124.1
 sic_1150,bench_window_start_ns,3135
-sic_1150,cell_area_um2,12430.6
+sic_1150,cell_area_um2,12693.3
 sic_1150,core_area_um2,53881.1
 sic_1150,die_area_um2,56057.2
 sic_1150,excepted_endpoints,1100
 sic_1150,exceptions,20
-sic_1150,hold_slack_ns,0.012545
-sic_1150,max_delays_ns,10.909
+sic_1150,hold_slack_ns,0.01059
+sic_1150,max_delays_ns,10.87
 sic_1150,period_ns,0.87
-sic_1150,power_mw,102.101
-sic_1150,setup_slack_ns,0.021919
-sic_1150,synth_cells,71577
-sic_1150,timed_endpoints,51004
-sic_1150,wire_length_um,864789
+sic_1150,power_mw,106.37
+sic_1150,setup_slack_ns,0.017781
+sic_1150,synth_cells,71910
+sic_1150,timed_endpoints,51006
+sic_1150,wire_length_um,873883
 sic_macro_gating,bench_cycles,46120
 sic_macro_gating,bench_samples_per_cycle,1
 sic_macro_gating,bench_window_end_ns,36684.1
