@@ -214,8 +214,10 @@ Release 1.2 review
 
 Release 1.2 is a speed grade of release 1.1 with ``clk_smp`` at 870 ps (Silverweed-SIC
 specification, section Release 1.2). The plan's section for the grade was reviewed against the
-requirements, the plan and the released project, and the three cases below came of it; each holds.
-Their figures are the project's own.
+requirements, the plan and the released project, and the three cases DR-15 to DR-17 below came of
+it; each holds. Release 1.2.1 signs the grade off (specification, section Release 1.2.1); its plan
+was reviewed in the same way, and the five cases DR-18 to DR-22 came of it. Their figures are the
+project's own.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +269,59 @@ Their figures are the project's own.
        split 6/2/5/3. ``make signoff`` runs the three sign-off runs after the three layouts.
      - A timed ``.ci/run`` from a clean clone with an empty HOME (README); ``r17_release`` with
        the length of ``make signoff``
+   * - DR-18
+     - The restart train writes every 44 ``clk_cfg`` cycles. At 909 ps that is 387.24 ``clk_smp``
+       cycles, 3.24 past three 128-cycle bank cycles, so the 40 restarts of a run put the window's
+       first word in all 32 banks whatever the latency. At 870 ps it is 404.60 cycles, 20.6 past,
+       and a run of 40 reaches only 30 or 31 banks (the generator's count over every latency from
+       0 to 127). A case regenerated with the released spacing passes the bench yet misses faults
+       that only the sweep finds, such as mutant 14 of the default draw (bank 8's capture clock
+       inverted), and the 26-of-30 bar would let one such survivor through.
+     - high
+     - The case generator derives the spacing from the period by the released rule, the fewest
+       ``clk_cfg`` cycles that move the origin at least 3.2 and less than 4 cycles past a whole
+       number of bank cycles (44 at 909 ps, 70 at 870 ps, 3.68 past five), and checks that each run
+       of 40 reaches all 32 banks at every latency. The released cases regenerate unchanged.
+     - The generator's sweep check, seen to fail with 44 cycles at 870 ps; the planted fault
+       ``dr18_grade_mutant14`` of ``sic_1150`` (mutant 14 by hand in the grade's RTL), caught by
+       ``bench``; the grade's mutants at 870 ps at the released bars (``r18_grade_record``,
+       ``r19_release``)
+   * - DR-19
+     - The grade's constraint check mapped the grade's file onto the released one by turning 870
+       back into 909 in the period line. Extended in kind to the crossing bounds, a grade file that
+       left a bound at 909 ps would still pass, as release 1.2's file did.
+     - medium
+     - ``scripts/grade_sdc_check.py`` builds the expected grade file from the released one with
+       exactly the period and the five bounds at 870 ps, and fails unless the grade's file equals it
+       line for line (comment lines aside). The grade's bounds are now 870 ps.
+     - The check, seen to fail on a bound left at 909 ps, on a changed setup uncertainty and on
+       release 1.2's file; it runs in every build of the grade's copy and in CI
+   * - DR-20
+     - The grade's cases lie outside the lock, and nothing checked that they regenerate, so they
+       could be regenerated with fewer restarts or wider windows unseen. The generator rewrites the
+       locked case README on every run, so describing the new cases there would fail the lock.
+     - medium
+     - ``make grade-1150-cases`` regenerates the grade's cases into the build folder and fails
+       unless they equal the committed files; CI runs it. The locked case README is unchanged, and
+       the specification's section Release 1.2.1 describes the cases.
+     - The check in CI, seen to fail on a changed ``restart.hex``; the lock check of every sign-off
+       run
+   * - DR-21
+     - In the grade's copy the restart run is named ``run/test=restart,case=restart_1150``, so a
+       fault that names ``bench:run/test=restart`` matches nothing. The grade copy's stamp omitted
+       ``eco/grade_1150.mk``, so a change of its rule, such as the restart run's arguments, left an
+       existing design file stale.
+     - low
+     - The fault ``dr21_released_restart_run`` names the check ``bench`` and edits the grade's
+       design file directly; ``eco/grade_1150.mk`` and the constraint check join the copy's stamp.
+     - The fault caught in ``r18_grade_record`` and ``r19_release``; the first build after the
+       change wrote the new run into the existing build's design file
+   * - DR-22
+     - Two sign-off runs side by side rested on release 1.0 beside 1.1 peaking at 42 GB of 47 GB.
+       The grade's whole run with its own coverage, mutants and new faults had never run to its
+       end, and it starts beside 1.1; another kill would force a rerun outside the release run.
+     - low
+     - The schedule of ``make signoff`` is fixed from the measured peak of the grade's whole run
+       beside release 1.1's, and ``make signoff`` logs the machine's memory while it runs.
+     - ``r18_grade_record`` (peak memory of the two runs side by side); ``r19_release`` (one run of
+       ``make signoff`` with three verdicts, its length and peak memory)

@@ -226,6 +226,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 0 violations in each
      - 12,105, 12,124 and 12,431 um² of cells; 64.6%, 64.6%, 65.2%
      - 81,480, 81,626 and 84,081
+   * - r18_grade_record
+     - e2b886b; the grade laid out again at 6bf4fe3 (crossing bounds at 870 ps)
+     - 13
+     - the grade's whole run with --record and its own restart cases beside release 1.1's whole run;
+       both SIGNOFF PASS (30 and 31 checks), faults 5 of 5, mutants 30 of 30 and 20 of 20 at 870 ps;
+       memory peak 38.2 GB
+     - +17.8 ps (1.2.1, 870 ps)
+     - 0
+     - +10.6 ps
+     - not reported
+     - 0 violations
+     - 12,693 um² of cells, 65.7%
+     - 86,019
 
 The records are:
 
@@ -262,6 +275,9 @@ The records are:
   locked restart case tied to the released clock ratio.
 - r17_release, the release run of the three configurations on a clean checkout built from an
   empty folder beside the lock, and the grade's hand-off built on it.
+- r18_grade_record, the grade with its own restart cases and crossing bounds at 870 ps in its first
+  whole run, with its own coverage and mutants, which renewed its record, and the machine's memory
+  measured with release 1.1's whole run beside it, from which make signoff's schedule is fixed.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
