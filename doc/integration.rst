@@ -349,8 +349,8 @@ buffers, the worst setup slack at SS is +21.3 ps, hold at FF is +12.1 ps, the sk
 registers is 27.2 ps (22.4 ps in release 1.0), and the estimated power is 100.2 mW, with 0.80% of
 static drop. The supply pins, the pin places and the LEF are those of release 1.0.
 
-Release 1.2: the 1.15 GHz grade
--------------------------------
+Releases 1.2 and 1.2.1: the 1.15 GHz grade
+------------------------------------------
 
 Release 1.2 is release 1.1's function laid out again with ``clk_smp`` at 870 ps (1.149 GHz), for
 front ends that sample at 1.15 GS/s (Silverweed-SIC specification, section Release 1.2). At
@@ -361,60 +361,63 @@ budget stays as released, in picoseconds from the clock's mean arrival. ``make g
 writes the grade's hand-off set under ``build/grade_1150/handoff``, in the form of 1.0's and 1.1's,
 with the grade's constraints ``constraints/func_1150.sdc``.
 
-The grade is not signed off. Its sign-off run fails only on the bench's ``test=restart``, whose
-locked case is tied to the released clock ratio; the grade's own restart check passes at 870 ps
-(README, Status).
+Release 1.2.1 runs the grade's bench with its own restart cases, made at 870 ps, and bounds the five
+clock-domain crossings at one grade period, 870 ps, where release 1.2 kept the released 909 ps
+(specification, section Release 1.2.1). The new bounds changed the grade's synthesis, so its layout
+is new; the ports, pins and outline are unchanged. Its whole sign-off run ``r18_grade_record``
+passed (README, Status). Inside the block the worst path under each crossing bound has 659.4 ps of
+slack or more at SS (775.8 ps from the reset pins to their first synchronizer stages).
 
-The clock figures below come from sign-off's clock check on the whole run ``r16_grade_signoff``.
+The clock figures below come from sign-off's clock check on the whole run ``r18_grade_record``.
 The mean arrival is the midpoint of early and late arrival over the ``clk_smp`` registers, without
 the macros, with derates; port registers are the registers on paths to and from the timed ports.
 
 =========================================  ========  ========  ========  ========  ========  ========
-figure (run ``r16_grade_signoff``)         ``clk_smp``                   ``clk_cfg``
+figure (run ``r18_grade_record``)          ``clk_smp``                   ``clk_cfg``
 -----------------------------------------  ----------------------------  ----------------------------
 corner                                     SS        TT        FF        SS        TT        FF
 =========================================  ========  ========  ========  ========  ========  ========
 period                                     870 ps    870 ps    870 ps    8 ns      8 ns      8 ns
-mean arrival                               360.9 ps  259.1 ps  201.4 ps  171.4 ps  118.9 ps  90.0 ps
+mean arrival                               368.8 ps  268.9 ps  211.5 ps  194.6 ps  136.0 ps  103.2 ps
 port registers                             682       682       682       122       122       122
-port registers, farthest from the mean     23.6 ps   19.9 ps   17.4 ps   2.8 ps    3.5 ps    3.8 ps
+port registers, farthest from the mean     24.2 ps   21.3 ps   19.8 ps   3.1 ps    2.8 ps    3.1 ps
 =========================================  ========  ========  ========  ========  ========  ========
 
-Sign-off's ``clk_smp`` skew is 35.5 ps, and the worst clock slew at TT 29.1 ps. The mean arrival
-of ``clk_smp`` at SS is 13 ps later than release 1.0's (347.9 ps), so the top's tree for the grade
-is balanced to the grade's own arrivals or views, not to 1.1's.
+Sign-off's ``clk_smp`` skew is 37.3 ps, and the worst clock slew at TT 27.1 ps. The mean arrival
+of ``clk_smp`` at SS is 20.9 ps later than release 1.0's (347.9 ps) and 7.9 ps later than release
+1.2's (360.9 ps), so the top's tree for the grade is balanced to the grade's own arrivals or views,
+not to 1.1's or 1.2's.
 
 Port slacks of the grade, from the same run in the functional mode (``scripts/port_slacks.py`` on
-sign-off's timing tables; the same script gives release 1.0's table above from ``r14_release``):
+sign-off's timing tables). A table row gives an endpoint's worst path; no endpoint's worst hold
+path at FF starts at ``rx_tvalid``, so the script lists no hold figure for it.
 
 =====================  ========  ==========  ===============  ================
 ports                  clock     outside     setup slack, SS  hold slack, FF
                                  delay
 =====================  ========  ==========  ===============  ================
-``rx_tdata``           clk_smp   364 ps      140.7 ps         31.2 ps
-``rx_tvalid``          clk_smp   364 ps      149.8 ps         72.7 ps
-``rx_tready``          clk_smp   364 ps      219.6 ps         112.4 ps
-``tx_tdata``           clk_smp   455 ps      67.9 ps          43.5 ps
-``tx_tvalid``          clk_smp   455 ps      73.8 ps          49.2 ps
-``tx_tready``          clk_smp   455 ps      125.5 ps         115.0 ps
-``out_tdata``          clk_smp   409 ps      79.4 ps          81.9 ps
-``out_tvalid``         clk_smp   409 ps      104.5 ps         100.2 ps
-``out_tready``         clk_smp   409 ps      63.1 ps          43.1 ps
-``pass_in``            clk_smp   455 ps      63.3 ps          31.6 ps
-``pass_out``           clk_smp   455 ps      117.8 ps         69.2 ps
-``cfg_*`` inputs       clk_cfg   3,200 ps    4,088.1 ps       21.1 ps
-``cfg_*`` outputs      clk_cfg   3,200 ps    4,519.7 ps       66.0 ps
-``scan_in``            both      455 ps      71.0 ps          24.2 ps
-``scan_out``           both      455 ps      93.1 ps          54.4 ps
+``rx_tdata``           clk_smp   364 ps      128.6 ps         36.0 ps
+``rx_tvalid``          clk_smp   364 ps      123.2 ps         not listed
+``rx_tready``          clk_smp   364 ps      210.5 ps         115.4 ps
+``tx_tdata``           clk_smp   455 ps      41.1 ps          52.7 ps
+``tx_tvalid``          clk_smp   455 ps      51.7 ps          54.7 ps
+``tx_tready``          clk_smp   455 ps      121.4 ps         115.9 ps
+``out_tdata``          clk_smp   409 ps      98.2 ps          76.2 ps
+``out_tvalid``         clk_smp   409 ps      148.9 ps         89.6 ps
+``out_tready``         clk_smp   409 ps      31.4 ps          28.0 ps
+``pass_in``            clk_smp   455 ps      35.8 ps          30.0 ps
+``pass_out``           clk_smp   455 ps      120.1 ps         74.6 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    4,094.9 ps       13.1 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,515.1 ps       61.1 ps
+``scan_in``            both      455 ps      45.4 ps          11.6 ps
+``scan_out``           both      455 ps      112.7 ps         49.0 ps
 =====================  ========  ==========  ===============  ================
 
-Each ``clk_smp`` port leg has 39 ps less of the period than in release 1.1. The ``out_tready``
-path into the fill counter, the worst of release 1.0, has +63.1 ps, since the grade's repair moved
-it to LVT cells; the grade's worst setup path, +21.9 ps, is inside the FIR. The worst setup slack
-at SS is +21.9 ps and the worst hold slack at FF +12.5 ps; the estimated power is 102.1 mW with
-1.22% of static drop; 84,081 placed cells, 0 SLVT.
+Each ``clk_smp`` port leg has 39 ps less of the period than in release 1.1. The worst setup slack
+at SS is +17.8 ps, from the Farrow output into the rotator, and the worst hold slack at FF +10.6 ps;
+the estimated power is 106.4 mW with 0.78% of static drop; 86,019 placed cells, 0 SLVT.
 
-The grade's hand-off of the release run ``r17_release`` (commit 6fb43d0) has a LEF byte for byte
-release 1.1's. Its view check fails on one arc, ``out_tready`` hold at SS, where the view asks
-11.03 ps more than the block (pessimistic for the top); at FF, where hold binds, that arc differs
-by 3.51 ps, and every other arc lies within 5 ps.
+Release 1.2's hand-off (release run ``r17_release``, commit 6fb43d0) had a LEF byte for byte
+release 1.1's, and its view check failed on one arc, ``out_tready`` hold at SS, where the view
+asked 11.03 ps more than the block (pessimistic for the top). Release 1.2.1's hand-off is built on
+its release run, which has not run yet (README, Status).
