@@ -239,6 +239,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 0 violations
      - 12,693 um² of cells, 65.7%
      - 86,019
+   * - r19_release
+     - d9b1705, a clean clone beside the lock built from an empty folder
+     - 13
+     - release run of 1.0, 1.1 and the grade (release 1.2.1) in one make signoff --release; all
+       three SIGNOFF PASS (30, 31 and 31 checks), 1.0 and 1.1 byte for byte, the grade's figures as
+       r18_grade_record's; memory peak 38.2 GB; grade hand-off built
+     - +20.8 (1.0), +21.3 (1.1), +17.8 ps (1.2.1, 870 ps)
+     - 0
+     - +12.1, +12.1, +10.6 ps
+     - not reported
+     - 0 violations in each
+     - 12,105, 12,124 and 12,693 um² of cells; 64.6%, 64.6%, 65.7%
+     - 81,480, 81,626 and 86,019
 
 The records are:
 
@@ -278,6 +291,9 @@ The records are:
 - r18_grade_record, the grade with its own restart cases and crossing bounds at 870 ps in its first
   whole run, with its own coverage and mutants, which renewed its record, and the machine's memory
   measured with release 1.1's whole run beside it, from which make signoff's schedule is fixed.
+- r19_release, the release run of release 1.2.1: releases 1.0, 1.1 and the grade signed off under
+  the release bars in one make signoff on a clean clone beside the lock, with its memory, length
+  and exit status, and the grade's hand-off built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
