@@ -365,7 +365,7 @@ Release 1.2.1 runs the grade's bench with its own restart cases, made at 870 ps,
 clock-domain crossings at one grade period, 870 ps, where release 1.2 kept the released 909 ps
 (specification, section Release 1.2.1). The new bounds changed the grade's synthesis, so its layout
 is new; the ports, pins and outline are unchanged. Its whole sign-off run ``r18_grade_record``
-passed (README, Status). Inside the block the worst path under each crossing bound has 659.4 ps of
+passed, and the release run ``r19_release`` signed it off (README, Status). Inside the block the worst path under each crossing bound has 659.4 ps of
 slack or more at SS (775.8 ps from the reset pins to their first synchronizer stages).
 
 The clock figures below come from sign-off's clock check on the whole run ``r18_grade_record``.
@@ -419,5 +419,10 @@ the estimated power is 106.4 mW with 0.78% of static drop; 86,019 placed cells, 
 
 Release 1.2's hand-off (release run ``r17_release``, commit 6fb43d0) had a LEF byte for byte
 release 1.1's, and its view check failed on one arc, ``out_tready`` hold at SS, where the view
-asked 11.03 ps more than the block (pessimistic for the top). Release 1.2.1's hand-off is built on
-its release run, which has not run yet (README, Status).
+asked 11.03 ps more than the block (pessimistic for the top). Release 1.2.1's hand-off was built
+on its release run ``r19_release`` (commit d9b1705, a clean clone, ``make grade-1150-handoff``): its
+manifest names that run and commit, a clean tree and the grade's ECO-stage database, and its LEF
+is byte for byte release 1.1's. Its view check passed at SS and FF, all 4,488 arcs within 5 ps; the
+largest difference is 1.78 ps (``scan_in`` setup at FF, pessimistic), and ``out_tready`` hold at SS
+now differs by 0.29 ps. The clock figures and port slacks above, from ``r18_grade_record``, are
+those of the same layout, which the release run rebuilt with the same sign-off figures.

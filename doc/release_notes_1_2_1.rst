@@ -1,10 +1,11 @@
 Silverweed-SIC release 1.2.1 notes
 ==================================
 
-**Release 1.2.1 has not been released.** Its release run, one ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone beside the lock with no build folder, has not run, and
-its hand-off has not been built. The figures below are those of the grade's whole sign-off run
-``r18_grade_record`` (commit e2b886b, ``--record``, no release bars).
+Release 1.2.1 is released by its release run ``r19_release``: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit d9b1705 beside the lock, with no build
+folder, in which releases 1.0, 1.1 and the grade each ended in ``SIGNOFF PASS`` under the release
+bars. The figures below are that run's; they equal those of the grade's first whole run
+``r18_grade_record`` (commit e2b886b) to the last digit, on a layout rebuilt from the clean clone.
 
 Release 1.2.1 signs off the 1.15 GHz grade of release 1.2 (Silverweed-SIC specification, sections
 Release 1.2 and Release 1.2.1). Its function, RTL, ports, pins, outline and floorplan are release
@@ -38,10 +39,11 @@ The change
 Figures
 -------
 
-From ``r18_grade_record`` (commit e2b886b), against release 1.2's release run ``r17_release``.
+From the release run ``r19_release`` (commit d9b1705), against release 1.2's release run
+``r17_release`` (commit 6fb43d0).
 
 ========================================  ====================  ====================
-figure                                    1.2, r17_release      1.2.1, r18
+figure                                    1.2, r17_release      1.2.1, r19_release
 ========================================  ====================  ====================
 clk_smp period                            870 ps                870 ps
 crossing bounds                           909 ps                870 ps
@@ -61,14 +63,19 @@ mutants, all / control                    not run at 870 ps     30 of 30, 20 of 
 planted faults of the grade               3 of 3                5 of 5
 ========================================  ====================  ====================
 
+The grade's hand-off (``make grade-1150-handoff`` on the release run's build) has release 1.1's
+LEF byte for byte, so the chip's floorplan takes the grade in 1.1's place, and its view check
+passed at SS and FF: 4,488 arcs within 5 ps, the largest difference 1.78 ps (release 1.2's views
+had failed on one arc by 11.03 ps). In the release run releases 1.0 and 1.1 rebuilt byte for byte
+and signed off with their released figures, and the project's checks passed on the three builds.
+The run took 5 h 12 min with a memory peak of 38.2 GB of 47 GB (``runs/r19_release.rst``).
+
 Power and IR drop are estimates. They rest on the assumed 1.5 mW per macro and on the macro's
 typical-only Liberty.
 
 Checks not run
 --------------
 
-- The release run of 1.2.1 and its hand-off and view check (above).
-- Release 1.0's sign-off run beside the grade's was not measured for memory.
 - DRC on the whole die. The deck ran on its default 119 of 595 windows.
 - LVS with device extraction, which the kit's missing deck rules out, and any check inside the
   SRAM macros, which have no layout in the kit.
