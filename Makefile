@@ -13,6 +13,13 @@ DESIGN ?= design.json
 # gives its own, and the released builds take these defaults.
 FUNC_SDC ?= constraints/func.sdc
 CTS_SCRIPT ?= flow/cts.tcl
+# The floorplan, macro, pin and placement scripts; the derivative of release
+# 1.3 gives its own, and the released builds take these defaults.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+MACROS_SCRIPT ?= flow/macros.tcl
+PINS_SCRIPT ?= flow/pins.tcl
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_INPUTS ?= scripts/scan_stitch.tcl
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: tap-report all kit synth floorplan place cts route eco gds early picture check-floorplan route-check \
@@ -64,13 +71,13 @@ $(FLOW)/$(1).odb: $(2) $(FLOW)/stamps/$(1)
 	$$(call timed,$(LAYOUT_ENV) $(if $(6),$(6),FLOW_CORNERS=SS) FLOW_SDC=$(5) FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ $$(PLACE_AND_ROUTE) $(3),$(1))
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(FLOW)/synth/sic.v,flow/floorplan.tcl,$(FUNC_SDC),$(FUNC_SDC)))
-$(eval $(call layout_stage,2_macros,$(FLOW)/1_floorplan.odb,flow/macros.tcl,$(FUNC_SDC),$(FUNC_SDC)))
-$(eval $(call layout_stage,3_pins,$(FLOW)/2_macros.odb,flow/pins.tcl,$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,1_floorplan,$(FLOW)/synth/sic.v,$(FLOORPLAN_SCRIPT),$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,2_macros,$(FLOW)/1_floorplan.odb,$(MACROS_SCRIPT),$(FUNC_SDC),$(FUNC_SDC)))
+$(eval $(call layout_stage,3_pins,$(FLOW)/2_macros.odb,$(PINS_SCRIPT),$(FUNC_SDC),$(FUNC_SDC)))
 $(eval $(call layout_stage,4_taps,$(FLOW)/3_pins.odb,flow/taps.tcl,$(FUNC_SDC),$(FUNC_SDC)))
 $(eval $(call layout_stage,5_grid,$(FLOW)/4_taps.odb,flow/grid.tcl,$(FUNC_SDC),$(FUNC_SDC)))
 $(eval $(call layout_stage,6_scan,$(FLOW)/5_grid.odb,scripts/scan_swap.tcl,,))
-$(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,flow/place.tcl,$(FUNC_SDC) scripts/scan_stitch.tcl,$(FUNC_SDC)))
+$(eval $(call layout_stage,7_place,$(FLOW)/6_scan.odb,$(PLACE_SCRIPT),$(FUNC_SDC) $(PLACE_INPUTS),$(FUNC_SDC)))
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,$(CTS_SCRIPT),$(FUNC_SDC),$(FUNC_SDC),$(BOTH_CORNERS)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_cts.odb,flow/route.tcl,$(FUNC_SDC),$(FUNC_SDC),$(TREE_BUILT)))
 $(eval $(call layout_stage,10_eco,$(FLOW)/9_route.odb,flow/eco.tcl,$(FUNC_SDC) flow/eco_repair.tcl,$(FUNC_SDC),$(TREE_BUILT)))
@@ -316,6 +323,7 @@ clean-flow:
 
 include eco/macro_gating.mk
 include eco/grade_1150.mk
+include eco/square.mk
 
 # RELEASED BUILDS
 # Release 1.0's ECO-stage database and release 1.1's repaired database must be

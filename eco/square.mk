@@ -1,0 +1,45 @@
+# RELEASE 1.3: THE DERIVATIVE ON THE 235.44 X 237.60 UM SLOT
+# Release 1.1's function on a new outline, floorplan and pins, with spare cells
+# (Silverweed-SIC specification, section Release 1.3). Its netlist is release
+# 1.1's synthesis of the patched copy, which is also its golden; its clock
+# stage is release 1.2's, which keeps each macro on its ICGx4 gate. The
+# derivative's floorplan, macro, pin, placement and spare scripts lie in
+# flow/square and reach the released rules through variables whose defaults
+# are the released scripts, so releases 1.0, 1.1 and the grade take none of
+# them (design review DR-16).
+SQUARE := build/square
+SQUARE_CONFIG := signoff/sic_square.toml
+SQUARE_SPARES := $(SQUARE)/7_place.spares
+
+.PHONY: square square-synth square-place square-route square-layout square-reports square-checks square-signoff \
+	square-ci square-handoff square-view-check square-early
+
+ifeq ($(filter $(SQUARE),$(FLOW)),)
+# THE DERIVATIVE'S NETLIST
+# Release 1.1's synthesis of the patched copy, taken as it is.
+$(SQUARE)/synth/sic.v: $(COPY)/synth/sic.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+square-synth: $(SQUARE)/synth/sic.v
+
+# THE DERIVATIVE'S BUILD
+# A second make runs the released rules with the derivative's build folder,
+# scripts, clock stage and design file (release 1.1's patched copy).
+SQUARE_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(SQUARE)/synth/sic.v FLOW=$(SQUARE) LAST=$(SQUARE)/10_eco \
+	CHECKS=$(SQUARE)/checks DESIGN=$(ECO)/design.json CTS_SCRIPT=flow/cts_gated.tcl \
+	FLOORPLAN_SCRIPT=flow/square/floorplan.tcl MACROS_SCRIPT=flow/square/macros.tcl PINS_SCRIPT=flow/square/pins.tcl \
+	PLACE_SCRIPT=flow/square/place.tcl PLACE_INPUTS="scripts/scan_stitch.tcl flow/square/spares.tcl" \
+	SIGNOFF_CONFIG=$(SQUARE_CONFIG) HANDOFF=$(SQUARE)/handoff VIEW_CHECK=$(SQUARE)/checks/view_check
+
+square-place: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
+	$(SQUARE_MAKE) $(SQUARE)/7_place.def $(SQUARE)/place.png
+
+square-route: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
+	$(SQUARE_MAKE) $(SQUARE)/9_route.def
+
+square-layout: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
+	$(SQUARE_MAKE) gds $(SQUARE)/place.png $(SQUARE)/checks/netlist.v
+
+square: square-layout
+endif
