@@ -22,6 +22,19 @@ NOT_PLACED_CELLS = ("TAPCELL", "FILLER", "DECAP")
 HELD_LOW = ("rst_smp_n", "rst_cfg_n", "scan_en", "test_mode")
 RESET_CYCLES = 8
 
+# RELEASE 1.3 SLOT
+SQUARE_DIE = (235.440, 237.600)
+SQUARE_MARGIN = 2.16
+SQUARE_SIDES = [
+    (r"(out_|pass_in)", "north"),
+    (r"(rx_|pass_out)", "south"),
+    (r"tx_", "west"),
+    (r"(clk_|rst_|cfg_|scan_|test_mode)", "east"),
+]
+SQUARE_PIN_LAYERS = {"north": ("M5", "M7"), "south": ("M5", "M7"), "west": ("M4", "M6"), "east": ("M4", "M6")}
+PASS_BITS = 192
+TIE_CELLS = ("TIELO", "TIEHI")
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -34,6 +47,34 @@ def lef_sizes(paths):
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_sites(paths):
+    sites = {}
+    for path in paths:
+        for name, body in re.findall(r"^SITE (\S+)\s*$(.*?)^END \1", Path(path).read_text(), re.M | re.S):
+            size = re.search(r"SIZE (\S+) BY (\S+)", body)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
+def read_spares(path):
+    spares = {}
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3:
+            problems.append(f"line {number} of {path} is not NAME MASTER MODULE")
+            continue
+        if words[0] in spares:
+            problems.append(f"spare {words[0]} is listed twice")
+        spares[words[0]] = (words[1], words[2])
+    if not spares:
+        problems.append(f"{path} lists no spare")
+    return spares, problems
 
 
 def read_def(path):
@@ -64,7 +105,10 @@ def read_def(path):
         # Connections come before the wiring, whose points look alike.
         connections = re.split(r"\s\+\s", block)[0]
         nets[name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
-    rows = re.findall(r"ROW \S+ \S+ (\d+) (\d+)", text)
+    rows = []
+    for site, x, y, across, up, step_x, step_y in re.findall(
+            r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text):
+        rows.append((site, float(x) / units, float(y) / units, int(across), int(up), float(step_x) / units, float(step_y) / units))
     return die, components, pins, nets, rows
 
 
@@ -247,7 +291,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--floorplan", choices=("wide", "square"), default="wide")
+    parser.add_argument("--spares")
     arguments = parser.parse_args()
+    square = arguments.floorplan == "square"
 
     failures = []
 
@@ -255,48 +302,92 @@ def main():
         if not condition:
             failures.append(message)
 
-    for path in [arguments.def_file, *arguments.lef, *arguments.lib]:
+    for path in [arguments.def_file, *arguments.lef, *arguments.lib, *filter(None, [arguments.spares])]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: FAIL, {path} is missing")
     sizes = lef_sizes(arguments.lef)
     die, components, pins, nets, rows = read_def(arguments.def_file)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
+    spares = {}
+    if arguments.spares:
+        spares, problems = read_spares(arguments.spares)
+        failures.extend(problems)
 
     # OUTLINE
-    aspect = die_width / die_height
-    check(1.6 <= aspect <= 2.4, f"outline {die_width:.1f} x {die_height:.1f} um is not about 2:1")
-    row_y = [float(y) for x, y in rows]
-    core_bottom, core_top = min(row_y) / 1000, None
     macros = {name: value for name, value in components.items() if value[0] == MACRO}
+    if square:
+        check(abs(die_width - SQUARE_DIE[0]) < 0.001 and abs(die_height - SQUARE_DIE[1]) < 0.001,
+              f"die {die_width:.3f} x {die_height:.3f} um is not the slot's {SQUARE_DIE[0]:.3f} x {SQUARE_DIE[1]:.3f} um")
+        sites = lef_sites(arguments.lef)
+        if not rows or any(site not in sites for site, *_ in rows):
+            failures.append("the DEF has no rows, or rows of a site that no LEF file defines")
+            report(failures)
+        core_left = min(x for _, x, _, _, _, _, _ in rows)
+        core_bottom = min(y for _, _, y, _, _, _, _ in rows)
+        core_right = max(x + (across - 1) * step_x + sites[site][0] for site, x, _, across, _, step_x, _ in rows)
+        core_top = max(y + (up - 1) * step_y + sites[site][1] for site, _, y, _, up, _, step_y in rows)
+        inset = (die[0] + SQUARE_MARGIN, die[1] + SQUARE_MARGIN, die[2] - SQUARE_MARGIN, die[3] - SQUARE_MARGIN)
+        check(all(abs(edge - want) < 0.001 for edge, want in zip((core_left, core_bottom, core_right, core_top), inset)),
+              f"core rows span ({core_left:.3f}, {core_bottom:.3f}) to ({core_right:.3f}, {core_top:.3f}) um, "
+              f"not the die less a {SQUARE_MARGIN} um margin")
+    else:
+        aspect = die_width / die_height
+        check(1.6 <= aspect <= 2.4, f"outline {die_width:.1f} x {die_height:.1f} um is not about 2:1")
     check(len(macros) == 32, f"{len(macros)} macros, expected 32")
     if not macros:
         report(failures)
     width, height = sizes[MACRO]
-    core_top = max(y for _, _, y, _ in macros.values()) + height
-    core_bottom = min(y for _, _, y, _ in macros.values())
-    core_left = min(x for _, x, _, _ in macros.values())
-    core_right = die_width - core_left
+    if not square:
+        core_top = max(y for _, _, y, _ in macros.values()) + height
+        core_bottom = min(y for _, _, y, _ in macros.values())
+        core_left = min(x for _, x, _, _ in macros.values())
+        core_right = die_width - core_left
 
     # MACRO FIELD
     columns = sorted({round(x, 3) for _, x, _, _ in macros.values()})
     bands = sorted({round(y, 3) for _, _, y, _ in macros.values()})
-    check(len(columns) == 11, f"macros stand in {len(columns)} columns, expected 11")
-    check(len(bands) == 3, f"macros stand in {len(bands)} rows, expected 3")
+    if square:
+        check(len(columns) == 8, f"macros stand in {len(columns)} columns, expected 8")
+        check(len(bands) == 4, f"macros stand in {len(bands)} rows, expected 4")
+        slots = {(round(x, 3), round(y, 3)) for _, x, y, _ in macros.values()}
+        check(len(slots) == len(macros), f"{len(macros) - len(slots)} macros share a place with another macro")
+    else:
+        check(len(columns) == 11, f"macros stand in {len(columns)} columns, expected 11")
+        check(len(bands) == 3, f"macros stand in {len(bands)} rows, expected 3")
     check(abs(bands[0] - core_bottom) < 0.01 and abs(bands[-1] + height - core_top) < 0.01,
           "macro rows are not flush with the south and north core edges")
     for index, x in enumerate(columns):
         expected = "FN" if index % 2 == 0 else "N"
         for name, (_, macro_x, _, orient) in macros.items():
-            if round(macro_x, 3) == x and orient != expected:
+            if round(macro_x, 3) != x:
+                continue
+            if square and orient not in ("N", "FN"):
+                failures.append(f"{name} is {orient}, turned, while the macro may only be mirrored")
+            elif orient != expected:
                 failures.append(f"{name} is {orient}, column {index} wants {expected} so that its pins face its channel")
-    for index in range(len(columns) - 1):
-        gap = columns[index + 1] - columns[index] - width
-        if index % 2 == 0:
-            check(8.0 <= gap <= 12.0, f"pin channel after column {index} is {gap:.2f} um, expected about 10")
-        else:
-            check(abs(gap) < 0.01, f"columns {index} and {index + 1} do not abut back to back")
-    field = columns[-1] + width - columns[0]
-    check(field <= 0.8 * (die_width - 2 * core_left), f"macro field {field:.1f} um is wider than three quarters of the core")
+    if square:
+        # Columns 0 to 3 form the west field and 4 to 7 the east one, each
+        # two pairs of columns; the gap after column 3 is the logic region.
+        logic_region = None
+        if len(columns) == 8:
+            check(abs(columns[0] - core_left) < 0.01, "the west macro field does not start at the west core edge")
+            check(abs(columns[-1] + width - core_right) < 0.01, "the east macro field does not end at the east core edge")
+            logic_region = columns[4] - columns[3] - width
+            for index in (0, 1, 2, 4, 5, 6):
+                gap = columns[index + 1] - columns[index] - width
+                if index % 2 == 0:
+                    check(8.0 <= gap <= 12.0, f"pin channel after column {index} is {gap:.2f} um, expected about 10")
+                else:
+                    check(abs(gap) < 0.01, f"columns {index} and {index + 1} do not abut back to back")
+    else:
+        for index in range(len(columns) - 1):
+            gap = columns[index + 1] - columns[index] - width
+            if index % 2 == 0:
+                check(8.0 <= gap <= 12.0, f"pin channel after column {index} is {gap:.2f} um, expected about 10")
+            else:
+                check(abs(gap) < 0.01, f"columns {index} and {index + 1} do not abut back to back")
+        field = columns[-1] + width - columns[0]
+        check(field <= 0.8 * (die_width - 2 * core_left), f"macro field {field:.1f} um is wider than three quarters of the core")
 
     # KEEP-OUTS
     boxes = [(x, y, x + width, y + height) for _, x, y, _ in macros.values()]
@@ -310,16 +401,26 @@ def main():
                 break
 
     # UTILIZATION
+    # Listed spares are counted apart from the design's cells.
     core_area = (core_right - core_left) * (core_top - core_bottom)
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values()
-                    if master in sizes and not master.startswith(NOT_PLACED_CELLS))
+    cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, *_) in components.items()
+                    if master in sizes and not master.startswith(NOT_PLACED_CELLS) and name not in spares)
+    spare_area = sum(sizes[master][0] * sizes[master][1] for name, (master, *_) in components.items()
+                     if master in sizes and name in spares)
     utilization = cell_area / core_area
     check(UTILIZATION - 0.02 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
           f"utilization {100 * utilization:.1f}% is off the {100 * UTILIZATION:.0f}% target")
-    check(abs(die_width - FROZEN_DIE[0]) < 0.001 and abs(die_height - FROZEN_DIE[1]) < 0.001,
-          f"die {die_width:.3f} x {die_height:.3f} um is not the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    if square:
+        logic = "unknown" if logic_region is None else f"{logic_region:.2f} um"
+        print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, {len(macros)} macros in {len(columns)} columns "
+              f"and {len(bands)} rows, logic region {logic}, utilization {100 * utilization:.2f}% "
+              f"with {spare_area:.1f} um2 of listed spares apart")
+    else:
+        check(abs(die_width - FROZEN_DIE[0]) < 0.001 and abs(die_height - FROZEN_DIE[1]) < 0.001,
+              f"die {die_width:.3f} x {die_height:.3f} um is not the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
     # PINS
+    adrift = []
     for name, (kind, layer, place) in pins.items():
         if kind == "supply":
             check(layer == "M9", f"supply pin {name} is on {layer}, expected M9")
@@ -330,21 +431,63 @@ def main():
         check(int(layer[1:]) <= TOP_SIGNAL_LAYER, f"pin {name} is on {layer}, above M{TOP_SIGNAL_LAYER}")
         x, y = place
         side = "west" if x < 1 else "east" if x > die_width - 1 else "south" if y < 1 else "north"
-        wanted = next((want for pattern, want in SIDES if re.match(pattern, name)), None)
+        if square and side == "north" and y < die_height - 1:
+            adrift.append(f"{name} at ({x:.3f}, {y:.3f}) um")
+            continue
+        wanted = next((want for pattern, want in (SQUARE_SIDES if square else SIDES) if re.match(pattern, name)), None)
         check(side == wanted, f"pin {name} is on the {side} edge, expected {wanted}")
+        if square:
+            check(layer in SQUARE_PIN_LAYERS[side],
+                  f"pin {name} on the {side} edge is on {layer}, expected {' or '.join(SQUARE_PIN_LAYERS[side])}")
+
+    check(not adrift, f"{len(adrift)} pins are on no die edge, such as {adrift[:1]}")
+
+    # The bus crosses the west field from north to south, each bit in line.
+    if square and len(columns) == 8:
+        field_left, field_right = columns[0], columns[3] + width
+        crooked = []
+        outside = []
+        for bit in range(PASS_BITS):
+            ends = [pins.get(f"{port}[{bit}]", (None, None, None))[2] for port in ("pass_in", "pass_out")]
+            if None in ends or abs(ends[0][0] - ends[1][0]) >= 0.001:
+                crooked.append(f"pass_in[{bit}]")
+            elif not field_left <= ends[0][0] <= field_right:
+                outside.append(f"pass_in[{bit}]")
+        check(not crooked, f"{len(crooked)} pass_in pins are not in line with their pass_out pins, such as {crooked[:1]}")
+        check(not outside, f"{len(outside)} pass_in and pass_out pairs lie outside the west field, such as {outside[:1]}")
 
     # ROUTING LAYERS
     setting = re.search(r"set_routing_layers -signal M(\d)-M(\d)", Path(arguments.flow, "place.tcl").read_text())
     check(setting and int(setting.group(2)) <= TOP_SIGNAL_LAYER, "signal routing is not held to M7")
 
     # PASS-THROUGH FLOPS
-    for stage, share in (("first", 1 / 3), ("second", 2 / 3)):
-        flops = [value for name, value in components.items() if re.match(rf"u_pass\.{stage}_stage\[", name)]
-        check(len(flops) == 192, f"{len(flops)} {stage}-stage pass-through flops, expected 192")
-        for _, x, y, _ in flops:
-            if abs((x - core_left) / (core_right - core_left) - share) > 0.05:
-                failures.append(f"a {stage}-stage pass-through flop stands at x = {x:.1f} um, away from {share:.2f} of the width")
-                break
+    if square:
+        # The first stage stands in the west field's north channel and the
+        # second in its south channel, whole cells within the channel.
+        if len(columns) == 8 and len(bands) == 4:
+            field_left, field_right = columns[0], columns[3] + width
+            channels = {"first": ("north", bands[2] + height, bands[3]), "second": ("south", bands[0] + height, bands[1])}
+            for stage, (channel, bottom, top) in channels.items():
+                flops = [(name, value) for name, value in components.items() if re.match(rf"u_pass\.{stage}_stage\[", name)]
+                check(len(flops) == PASS_BITS, f"{len(flops)} {stage}-stage pass-through flops, expected {PASS_BITS}")
+                strays = []
+                for name, (master, x, y, _) in flops:
+                    flop_width, flop_height = sizes[master]
+                    if x < field_left - 0.001 or x + flop_width > field_right + 0.001 \
+                            or y < bottom - 0.001 or y + flop_height > top + 0.001:
+                        strays.append(f"{name} at ({x:.3f}, {y:.3f}) um")
+                check(not strays, f"{len(strays)} {stage}-stage pass-through flops lie outside the west field's "
+                                  f"{channel} channel, such as {strays[:1]}")
+        else:
+            failures.append("pass-through stages not checked, since the macros do not form 8 columns and 4 rows")
+    else:
+        for stage, share in (("first", 1 / 3), ("second", 2 / 3)):
+            flops = [value for name, value in components.items() if re.match(rf"u_pass\.{stage}_stage\[", name)]
+            check(len(flops) == 192, f"{len(flops)} {stage}-stage pass-through flops, expected 192")
+            for _, x, y, _ in flops:
+                if abs((x - core_left) / (core_right - core_left) - share) > 0.05:
+                    failures.append(f"a {stage}-stage pass-through flop stands at x = {x:.1f} um, away from {share:.2f} of the width")
+                    break
 
     # SCAN CHAINS
     # A chain may pass buffers and inverters that repair put on its wires.
@@ -355,6 +498,7 @@ def main():
             readers.setdefault(net, []).append((inst, pin))
             if pin in ("QN", "Y"):
                 outputs[inst] = net
+    chain_nets = set()
 
     def behind_repeaters(net):
         found = []
@@ -369,6 +513,7 @@ def main():
                     queue.append(outputs.get(inst))
                 else:
                     found.append((inst, pin))
+        chain_nets.update(seen)
         return found
 
     def next_flop(net):
@@ -379,8 +524,9 @@ def main():
         return ("PIN", end_pin) in behind_repeaters(net)
 
     port_nets = {pin: net for net, terms in nets.items() for inst, pin in terms if inst == "PIN"}
-    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
-    known, drivers, pin_nets = reset_known(components, nets, liberty_pins(arguments.lib))
+    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH") and name not in spares}
+    cells = liberty_pins(arguments.lib)
+    known, drivers, pin_nets = reset_known(components, nets, cells)
 
     def clock_port(flop):
         net = pin_nets.get(flop, {}).get("CLK")
@@ -412,10 +558,53 @@ def main():
         clock = "clk_cfg" if chain == CHAINS - 1 else "clk_smp"
         strays = [flop for flop in members if clock_port(flop) != clock]
         check(not strays, f"scan chain {chain} holds {len(strays)} flops not on {clock}, such as {strays[:1]}")
-    check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
+    check(chained - spares.keys() == scan_flops, f"{len(scan_flops - chained)} scan flops are on no chain")
     check(max(lengths[:-1]) - min(lengths[:-1]) <= 1, f"clk_smp chains are not balanced ({min(lengths[:-1])} to {max(lengths[:-1])} flops)")
     print(f"check_floorplan: chains of {min(lengths[:-1])} to {max(lengths[:-1])} flops on clk_smp and {lengths[-1]} on clk_cfg, "
-          f"{len(known)} flops set by reset")
+          f"{len(known - spares.keys())} flops set by reset")
+
+    # SPARES
+    # A spare's inputs hang on the tie nets of listed tie cells, a flop's clock
+    # on the clk_smp tree, and only a tie cell's output has a net.
+    if arguments.spares:
+        present = [name for name in spares if name in components]
+        missing = [name for name in spares if name not in components]
+        check(not missing, f"{len(missing)} listed spares are missing from the DEF, such as {missing[:1]}")
+        mismatched = [f"{name} ({components[name][0]}, listed as {spares[name][0]})" for name in present
+                      if components[name][0] != spares[name][0]]
+        check(not mismatched, f"{len(mismatched)} listed spares have another master in the DEF, such as {mismatched[:1]}")
+        ties = {name for name in present if components[name][0].startswith(TIE_CELLS)}
+        unknown, loads, untied, unclocked, on_chain = [], [], [], [], []
+        for name in present:
+            master = components[name][0]
+            if master not in cells:
+                unknown.append(name)
+                continue
+            connected = pin_nets.get(name, {})
+            for pin, (direction, _) in cells[master].items():
+                net = connected.get(pin)
+                if direction == "output" and net is not None:
+                    others = [(inst, other) for inst, other in nets[net] if inst != name]
+                    if name not in ties or not all(inst in spares and inst not in ties and other != "CLK" for inst, other in others):
+                        loads.append(f"{name} {pin} on {net}")
+                elif direction == "input" and pin == "CLK" and master.startswith("SDFH"):
+                    if clock_port(name) != "clk_smp":
+                        unclocked.append(name)
+                elif direction == "input":
+                    driver = drivers.get(net, (None,))[0]
+                    if driver not in ties:
+                        untied.append(f"{name} {pin} on {net} from {driver}")
+            if name in chained or connected.get("SI") in chain_nets or connected.get("QN") in chain_nets:
+                on_chain.append(name)
+        check(not unknown, f"{len(unknown)} listed spares have no cell in the Liberty files, such as {unknown[:1]}")
+        check(not loads, f"{len(loads)} spare outputs drive a load, such as {loads[:1]}")
+        check(not untied, f"{len(untied)} spare inputs are off a spare tie net, such as {untied[:1]}")
+        check(not unclocked, f"{len(unclocked)} spare flops are not clocked from clk_smp, such as {unclocked[:1]}")
+        check(not on_chain, f"{len(on_chain)} spares sit on a scan chain, such as {on_chain[:1]}")
+        modules = {module for _, module in spares.values()}
+        spare_flops = [name for name in present if components[name][0].startswith("SDFH")]
+        print(f"check_floorplan: {len(spares)} listed spares in {len(modules)} modules passed over, "
+              f"{len(spare_flops)} of them scan flops")
 
     report(failures)
 
