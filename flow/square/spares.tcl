@@ -158,6 +158,12 @@ foreach anchor $anchors {
 }
 global_connect
 
+# Repair would split each tie net into a tie cell per input, so the tie nets
+# are kept as they are.
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 set spare_file [file rootname $::env(FLOW_OUTPUT)].spares
 set handle [open $spare_file w]
 puts $handle "# Spare cells added by flow/square/spares.tcl: name, master, module."
