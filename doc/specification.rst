@@ -732,3 +732,169 @@ restart whose window of 64 candidates does not depend on the clock ratio, so ``r
 the same files as ``restart``. The released cases regenerate unchanged, and the grade's cases must
 regenerate byte for byte (``make grade-1150-cases``). The grade's design file runs
 ``+test=restart +case=restart_1150`` in place of ``+test=restart``; every other run is as released.
+
+Release 1.3: a derivative on a near-square slot
+-----------------------------------------------
+
+Release 1.3 is release 1.1's function in the slot of a second modem chip, beside its front end. It
+runs at 1.10 GHz with release 1.1's patched RTL, its functional and shift constraints, its port
+budgets and its bench, and gets a new outline, a new floorplan, pins on other edges and spare cells
+for a later fix in the metal layers. Its netlist is release 1.1's synthesis of the patched copy,
+which is also the golden of its layout, and its clock stage is the grade's, which keeps every macro
+on its ICGx4 gate (section Release 1.2).
+
+The derivative's floorplan, macro, pin, placement and spare scripts are its own (``flow/square``).
+The released stages take them through make variables whose defaults are the released scripts, so
+releases 1.0, 1.1 and the grade rebuild byte for byte. The figures below come from the layout
+``r20_square_place`` unless a run is named.
+
+Slot
+~~~~
+
+The chip gives the block a die of 235.44 x 237.60 um. Inside the 2.16 um margin the core is
+535 x 0.432 um by 108 x 2.16 um, so rows and tracks start on the core edges as in release 1.0.
+
+==============================  ==================
+figure                          value
+==============================  ==================
+standard cells (scan sizes)     11,003.4 um2
+macros (32 x 16.72 x 42.00 um)  22,471.7 um2
+core                            231.12 x 233.28 um
+utilization                     62.09%, spares aside
+die                             235.44 x 237.60 um
+die area                        55,940.5 um2
+==============================  ==================
+
+The cell area is that of release 1.1's netlist with every flop at its scan size; the RTL freeze's
+10,932.1 um2 gives 61.96%. The die area is a goal of the derivative's limits (55,865 to
+56,015 um2), and the floorplan check holds the width and the height to the slot.
+
+Macro fields
+~~~~~~~~~~~~
+
+Four rows of eight macros fit the core either as one field beside the logic region or as two fields
+of four columns with the logic region between them. We take two fields, because the read mux then
+meets in the middle. A field is two pairs of columns whose pins face a shared pin channel of 10 um,
+the west column of each pair mirrored, and the pairs abut back to back. No macro is rotated. The
+rows are flush with the south and north core edges, with three horizontal channels between them.
+
+==============================  ==================
+figure                          value
+==============================  ==================
+field width                     2 x (2 x 16.72 + 10) = 86.88 um
+logic region                    231.12 - 2 x 86.88 = 57.36 um
+horizontal channels             3 x (233.28 - 4 x 42) / 3 = 21.76 um
+pin channels                    4 x 10 um, over the core height
+==============================  ==================
+
+Each level of the read mux joins neighbours. Bit 0 of the bank index picks the even or the odd mux,
+bits 2 and 1 the row, bit 3 the pin channel within a field and bit 4 the field. Banks 2k and 2k+1
+face each other across a pin channel, and each pin channel holds eight consecutive banks from south
+to north, so the mux's last level stands in the logic region.
+
+=======  ===  ===  ===  ===  ==============  ===  ===  ===  ===
+row      0    1    2    3    logic region    4    5    6    7
+=======  ===  ===  ===  ===  ==============  ===  ===  ===  ===
+north    6    7    14   15                   22   23   30   31
+         4    5    12   13                   20   21   28   29
+         2    3    10   11                   18   19   26   27
+south    0    1    8    9                    16   17   24   25
+=======  ===  ===  ===  ===  ==============  ===  ===  ===  ===
+
+From the middle of a pin channel at a macro row to the centre of the logic region is at most
+93.8 + 95.6 = 189.5 um (the outer channels' outer rows) and 146.0 um for the inner channels, against
+about 324 um for release 1.0's farthest bank.
+
+Pins
+~~~~
+
+The neighbours fix the edges. North and south pins are on M5, which runs north to south, and west
+and east pins on M4, which runs east to west.
+
+=======  ===================================================  =====  =========  ==================
+edge     pins                                                 layer  pitch      place
+=======  ===================================================  =====  =========  ==================
+north    ``pass_in``                                          M5     0.384 um   over the west field
+north    ``out_*``                                            M5     0.384 um   over the logic region
+south    ``pass_out``                                         M5     0.384 um   over the west field
+south    ``rx_*``                                             M5     0.384 um   over the logic region
+west     ``tx_*``                                             M4     0.192 um   middle channel
+east     ``cfg_*``, with the clocks and resets in the middle  M4     0.192 um   middle channel
+east     ``scan_in``, ``scan_en``, ``test_mode``              M4     0.192 um   south channel
+east     ``scan_out``                                         M4     0.192 um   north channel
+=======  ===================================================  =====  =========  ==================
+
+Bit b of ``pass_in`` and of ``pass_out`` stand at the same x, so the bus crosses the west field in a
+straight line on M5 above the macros' M4 obstruction. The west and east pins stand level with the
+horizontal channels, the only way past the macro rows on M4.
+
+Pass-through stages
+~~~~~~~~~~~~~~~~~~~
+
+The bus keeps its two flop stages and crosses the block from north to south. The first stage stands
+in the west field's north channel and the second in its south channel, each as four rows of 48
+flops under the pins, with bits 4c to 4c+3 in column c. The port hops share their cycle with the
+neighbours' budgets of 455 ps, so they are the short ones, and the hop between the stages has a
+whole cycle.
+
+============  ===========================  ==========
+hop           from, to                     length
+============  ===========================  ==========
+in            ``pass_in`` to first stage   55.0 um
+middle        first to second stage        127.5 um
+out           second stage to ``pass_out`` 55.1 um
+============  ===========================  ==========
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 1.0's (section Power grid): the same layers, widths and pitches over the
+new core, and the same M5 straps over each macro. ``clk_smp`` and ``clk_cfg`` enter on the east
+edge in the middle channel. The tree builder places the root buffers, the clock stage hangs each
+macro's ICGx4 gate on the nearest leaf of the register tree, and the spare flops are sinks of the
+``clk_smp`` tree.
+
+Scan chains
+~~~~~~~~~~~
+
+The released stitch cuts the ``clk_smp`` flops into 15 strips of equal count from west to east, so
+on this floorplan the strips run through the west field, the logic region and the east field in
+turn. Chains 0 to 14 hold 730 or 731 flops and chain 15 the 409 ``clk_cfg`` flops, with 3,517 flops
+set by reset. The stitch runs before the spares are added, so no spare is on a chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are placed after the scan stitch in modules of 14 cells, named ``spare_NNN_KIND``:
+
+=====================  ======  =========================================
+cell                   count   inputs
+=====================  ======  =========================================
+INVx2                  2       one on the low tie, one on the high tie
+NAND2x1                2       high tie
+NOR2x1                 2       low tie
+AOI21x1                1       high tie
+OAI21x1                1       low tie
+XOR2x1                 1       low tie
+BUFx2                  1       low tie
+SDFHx1                 2       D, SI and SE on the low tie; CLK on ``clk_smp``
+TIELOx1, TIEHIx1       1 each  the module's tie nets
+=====================  ======  =========================================
+
+No spare output drives anything. The flops' clock pins hang on the ``clk_smp`` tree, so they are
+sinks of the tree and count in its skew. A flop with a tied clock pin would be an unclocked
+register, and a dont-touch flop would stop the tree builder. The tie nets are kept out of repair,
+which would otherwise give each input a tie cell of its own.
+
+The modules stand on a staggered grid of 44 by 22 um, whose diamonds of 22 um radius tile the core.
+A grid point on a macro moves to the nearest free point, points closer than 11 um merge, and any
+free point still beyond 22 um gets a module of its own. So every point of the logic region and the
+channels lies within 22 um of a module's anchor before legalization, and within 25 um of a whole
+module after it (the spare check). The derivative has 73 modules, 1,022 cells or 1.2% of the
+placed cells.
+
+The spare script writes the list of the spares it adds (``7_place.spares`` beside the placed
+database). The floorplan check, the scan shift simulation and the route proof pass over exactly the
+listed spares, and fail if a listed spare drives a load, has an input other than its clock off its
+module's tie net, or sits on a chain. An instance named ``spare_*`` that is not listed is checked
+as any other cell. Spares are counted apart from the design's cells in every figure.

@@ -12,7 +12,7 @@ SQUARE_CONFIG := signoff/sic_square.toml
 SQUARE_SPARES := $(SQUARE)/7_place.spares
 
 .PHONY: square square-synth square-place square-route square-layout square-reports square-checks square-signoff \
-	square-ci square-handoff square-view-check square-early
+	square-ci square-handoff square-view-check square-early square-check-floorplan square-route-proof
 
 ifeq ($(filter $(SQUARE),$(FLOW)),)
 # THE DERIVATIVE'S NETLIST
@@ -41,5 +41,38 @@ square-route: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
 square-layout: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
 	$(SQUARE_MAKE) gds $(SQUARE)/place.png $(SQUARE)/checks/netlist.v
 
-square: square-layout
+# MACRO CLOCK REPORTS
+# Release 1.1's report on the derivative's layout: the driver of each macro's
+# clock, the gate's enable checks, macro input hold and read data, at SS and FF.
+SQUARE_REPORTS := $(foreach corner,SS FF,$(SQUARE)/reports/gating_$(corner).txt)
+$(SQUARE)/reports/gating_%.txt: square-layout scripts/macro_gating_report.tcl
+	KIT_TCL=$(KIT)/kit.tcl REPORT_LAYOUT=$(SQUARE)/10_eco REPORT_CORNER=$* REPORT_OUT=$@ CHECK_SDC=constraints/func.sdc \
+		$(PLACE_AND_ROUTE) -threads 4 scripts/macro_gating_report.tcl > $(SQUARE)/logs/gating_$*.log 2>&1 \
+		|| { tail -20 $(SQUARE)/logs/gating_$*.log; exit 1; }
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		drivers = re.findall(r"^\d+\s+(\S+)", text, re.M); \
+		sys.exit(0 if len(drivers) == 32 and set(drivers) == {"ICGx4_ASAP7_75t_R"} else \
+		"square: macro clock drivers are " + " ".join(sorted(set(drivers))) + f" on {len(drivers)} banks, ICGx4 on 32 expected")' $@
+
+square-reports: $(SQUARE_REPORTS)
+
+square: square-layout square-reports
+
+# FLOORPLAN AND SPARES
+# The derivative's floorplan rules on the placed layout, passing over exactly
+# the listed spares (design review DR-23).
+square-check-floorplan: $(SQUARE)/7_place.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --floorplan square --flow flow/square --spares $(SQUARE_SPARES) \
+		--def $(SQUARE)/7_place.def --lef $(KIT)/lef/*.lef --lib $(KIT)/lib/*_SS_*.lib* $(KIT)/lib/fakeram_256x64.lib
+
+# ROUTE PROOF
+# Release 1.1's synthesis of the patched copy against the routed netlist,
+# register by register, after the listed spares are checked and taken off a
+# copy. The RTL proof is release 1.1's, on the same netlist.
+square-route-proof: $(SQUARE)/checks/netlist.v
+	SPARES_FILE=$(SQUARE_SPARES) tools/equivalence.sh route $(COPY)/synth/sic.v $(SQUARE)/checks/netlist.v \
+		$(SQUARE)/checks/equivalence/route
+
+$(SQUARE)/checks/netlist.v: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
+	$(SQUARE_MAKE) $@
 endif
