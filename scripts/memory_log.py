@@ -4,9 +4,11 @@ command runs.
     python3 scripts/memory_log.py LOG [--every SECONDS] -- COMMAND ...
 
 Runs COMMAND, and every SECONDS (default 10) appends a line to LOG with the
-time, the memory in use (MemTotal - MemAvailable, in MB) and the resident memory
-of each process tree whose command line holds 'signoff run CONFIG' (not a shell
-that starts one), summed over the tree and named by CONFIG's file name. At the end it appends the peak of each
+time, the memory in use (MemTotal - MemAvailable, in MB), the resident memory of
+COMMAND's own process tree ('target'), and that of each tree within it whose
+command line holds 'signoff run CONFIG' (not a shell that starts one), summed
+over the tree and named by CONFIG's file name. Processes outside COMMAND's tree
+are counted only in the machine's figure. At the end it appends the peak of each
 column and the command's length, and exits with the command's status. Resident
 memory counts pages shared between processes once for each, so a tree's sum can
 exceed what it takes alone; the machine's figure is the one that decides."""
@@ -49,27 +51,39 @@ def processes():
     return table
 
 
-def trees(table):
-    """Resident MB of each 'signoff run CONFIG' process tree, by CONFIG's name."""
+def descendants(table, root):
+    """The processes below root, root included."""
     children = {}
     for pid, parent, _, _ in table:
         children.setdefault(parent, []).append(pid)
+    found, stack = set(), [root]
+    while stack:
+        node = stack.pop()
+        found.add(node)
+        stack += children.get(node, [])
+    return found
+
+
+def trees(table, root):
+    """Resident MB of root's tree, and of each 'signoff run CONFIG' tree below
+    root, by CONFIG's name. A run inside another run counts in the outer one."""
     resident = {pid: mb for pid, _, mb, _ in table}
-    sums = {}
+    parents = {pid: parent for pid, parent, _, _ in table}
+    below = descendants(table, root)
+    runs = {}
     for pid, _, _, command in table:
         match = re.search(r"signoff run (\S+)", command)
-        if not match or "memory_log" in command or SHELL.match(command):
+        if pid in below and match and "memory_log" not in command and not SHELL.match(command):
+            runs[pid] = os.path.basename(match.group(1)).removesuffix(".toml")
+    sums = {}
+    for pid, name in runs.items():
+        ancestor = parents.get(pid)
+        while ancestor in below and ancestor not in runs:
+            ancestor = parents.get(ancestor)
+        if ancestor in runs:
             continue
-        name = os.path.basename(match.group(1)).removesuffix(".toml")
-        if name in sums:
-            continue
-        total, stack = 0, [pid]
-        while stack:
-            node = stack.pop()
-            total += resident.get(node, 0)
-            stack += children.get(node, [])
-        sums[name] = total
-    return sums
+        sums[name] = sums.get(name, 0) + sum(resident.get(node, 0) for node in descendants(table, pid))
+    return {"target": sum(resident.get(pid, 0) for pid in below), **dict(sorted(sums.items()))}
 
 
 def main():
@@ -89,11 +103,11 @@ def main():
         while True:
             status = child.poll()
             used = machine_mb()
-            sums = trees(processes())
+            sums = trees(processes(), child.pid)
             peaks["machine"] = max(peaks["machine"], used)
             for name, mb in sums.items():
                 peaks[name] = max(peaks.get(name, 0), mb)
-            columns = " ".join(f"{name}={mb}" for name, mb in sorted(sums.items()))
+            columns = " ".join(f"{name}={mb}" for name, mb in sums.items())
             handle.write(f"{time.strftime('%H:%M:%S')} machine={used} {columns}\n")
             handle.flush()
             if status is not None:
