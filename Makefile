@@ -212,46 +212,89 @@ view-check: $(LAST).def
 		--corners SS FF --threads 4 --sdc $(FUNC_SDC) --out $(VIEW_CHECK)
 
 # SIGN-OFF
-# From a clean build: release 1.0 to GDS with the macro gating ECO on it, and
-# beside them the 1.15 GHz grade; then the check that both releases rebuilt
-# byte for byte, the whole sign-off of the three configurations, and the
-# project's checks on the three builds. SIGNOFF_FLAGS takes --record or
-# --release. The planted faults of the scan shift, four-state and Vt checks
-# read the routed netlist, so it is written before the sign-off runs. The
-# project's checks run even where a sign-off run failed, and either failure
-# fails the target.
-# SIGNOFF_SIDE sign-off runs go side by side, each with SIGNOFF_JOBS jobs,
-# since one run alone leaves most cores idle in its long steps. The schedule
-# rests on measured peaks of the machine's memory in use (47 GB in all): three
-# runs of five jobs filled it and one was killed (r17_release); release 1.0's
-# run beside 1.1's took at most 42 GB (r17_release); the grade's whole run with
-# its own coverage, mutants and five faults beside 1.1's took at most 38.2 GB,
-# 11 minutes in, each run's process tree up to 18.9 and 19.5 GB, and both ran
-# to their ends in 3 h 8 min (r18_grade_record). So two go side by side: the
-# grade and release 1.1 first, the measured pair and the two longest, and
-# release 1.0 in the first slot that frees. Make starts them in the order listed.
+# From a clean build: the layouts of all four configurations, each with the
+# routed netlist that the planted faults of the scan shift, four-state and Vt
+# checks read. make signoff then signs off whole the configurations of the
+# release being made, SIGNOFF_RELEASE_CONFIGS, and shows each earlier release
+# in SIGNOFF_EARLIER_CONFIGS unchanged (design review DR-25): its configuration,
+# constraints, design file and RTL sources against its release commit, the
+# sums of the built files that its sign-off reads against the recorded ones
+# (scripts/release_unchanged.py), its lock and faults run again under the
+# current rules and scripts, and the project's checks on its build. signoff-all
+# signs off every configuration whole, for a change of the sign-off command or
+# of a locked file that an earlier configuration reads. The project's checks
+# run even where a sign-off run failed, and either failure fails the target.
+# SIGNOFF_FLAGS takes --record or --release, and reaches the whole runs alone.
+# The command refuses --release with --only, so release 1.0's two release-only
+# scan shift faults do not run in make signoff; the scan shift check itself
+# runs among the project's checks.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE_CONFIGS ?= sic_square
+SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic
+SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_EARLIER_OUT ?= build/signoff/earlier
+SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS)
+
+# The derivative's layout with its routed netlist, and its checks.
+SQUARE_THREADS ?= 4
+SIGNOFF_SQUARE_LAYOUT ?= square
+SIGNOFF_SQUARE_CHECKS ?= square-checks
+
+# SIGNOFF_SIDE runs go side by side, each with SIGNOFF_JOBS jobs, and make
+# starts them in the order listed. The machine has 47 GB. Three whole runs
+# filled it and one was killed (r17_release); two took at most 38.2 to 42 GB,
+# each run's tree up to 22.0 GB in its first hour (r17_release to r19_release).
+# In r18_grade_record the planted faults ran from about minute 80 to the end,
+# each tree then at 9.4 to 16.4 GB. So make signoff runs the release's whole
+# run beside the earlier releases' lock and faults runs, one after another and
+# the longest first: no two whole runs meet, and the two trees should stay
+# under about 22 + 16.4 = 38.4 GB. signoff-all keeps the measured pair, release
+# 1.1 and the grade, first.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_JOBS ?= 5
-SIGNOFF_RUNS := signoff-sic-macro-gating signoff-sic-1150 signoff-sic
-.PHONY: signoff-steps signoff-layouts signoff-released-layout signoff-grade-layout signoff-runs $(SIGNOFF_RUNS)
-# The whole target runs under scripts/memory_log.py, which logs the machine's
-# memory in use and each sign-off run's every 10 s to SIGNOFF_MEMORY, with the
-# peaks and the target's length and exit status at the end.
+SIGNOFF_CONFIGS := $(sort $(SIGNOFF_ALL_CONFIGS) $(SIGNOFF_RELEASE_CONFIGS) $(SIGNOFF_EARLIER_CONFIGS))
+SIGNOFF_WHOLE := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
+SIGNOFF_FAULTS := $(addprefix signoff-faults-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff-all signoff-steps signoff-all-steps signoff-layouts signoff-released-layout signoff-grade-layout \
+	signoff-square-layout $(SIGNOFF_WHOLE) $(SIGNOFF_FAULTS)
+
+# Both targets run under scripts/memory_log.py, which logs the machine's
+# memory in use, the target's process tree and each sign-off run's within it
+# every 10 s to SIGNOFF_MEMORY, with the peaks and the target's length and exit
+# status at the end.
 SIGNOFF_MEMORY ?= build/signoff_memory.log
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_MEMORY))
 	python3 scripts/memory_log.py $(SIGNOFF_MEMORY) --every 10 -- $(MAKE) --no-print-directory signoff-steps
 
+signoff-all:
+	@mkdir -p $(dir $(SIGNOFF_MEMORY))
+	python3 scripts/memory_log.py $(SIGNOFF_MEMORY) --every 10 -- $(MAKE) --no-print-directory signoff-all-steps
+
 signoff-steps:
-	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE)
-	$(MAKE) kit
-	$(MAKE) -j 2 signoff-released-layout signoff-grade-layout
-	$(MAKE) released-check
-	$(MAKE) -k -j $(SIGNOFF_SIDE) $(SIGNOFF_RUNS); runs=$$?; \
-	$(MAKE) -k -j 3 checks macro-gating-checks grade-1150-checks; checks=$$?; \
+	$(MAKE) released-sources
+	$(MAKE) signoff-layouts
+	$(MAKE) -k -j $(SIGNOFF_SIDE) $(addprefix signoff-whole-,$(SIGNOFF_RELEASE_CONFIGS)) \
+		$(addprefix signoff-faults-,$(SIGNOFF_EARLIER_CONFIGS)); runs=$$?; \
+	$(MAKE) -k -j $(words $(SIGNOFF_CHECKS)) $(SIGNOFF_CHECKS); checks=$$?; \
 	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
 	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
+
+signoff-all-steps:
+	$(MAKE) signoff-layouts
+	$(MAKE) -k -j $(SIGNOFF_SIDE) $(addprefix signoff-whole-,$(SIGNOFF_ALL_CONFIGS)); runs=$$?; \
+	$(MAKE) -k -j $(words $(SIGNOFF_CHECKS)) $(SIGNOFF_CHECKS); checks=$$?; \
+	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
+	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
+
+# The patched copy is synthesized first, since release 1.1 and the derivative
+# both read it.
+signoff-layouts:
+	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE)
+	$(MAKE) kit
+	$(MAKE) -o $(KIT)/kit.mk $(COPY)/synth/sic.v
+	$(MAKE) -j 3 signoff-released-layout signoff-grade-layout signoff-square-layout
+	$(MAKE) released-check released-sums
 
 signoff-released-layout:
 	$(MAKE) gds $(CHECKS)/netlist.v
@@ -261,12 +304,15 @@ signoff-released-layout:
 signoff-grade-layout:
 	$(MAKE) -o $(KIT)/kit.mk THREADS=7 grade-1150
 
-signoff-sic-macro-gating:
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-sic:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-sic-1150:
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-square-layout:
+	$(MAKE) -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v -o $(ECO)/design.json THREADS=$(SQUARE_THREADS) $(SIGNOFF_SQUARE_LAYOUT)
+
+# A whole run, and an earlier release's lock and faults in a folder of their
+# own, since a run empties its folder first.
+$(SIGNOFF_WHOLE): signoff-whole-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+$(SIGNOFF_FAULTS): signoff-faults-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,faults --out $(SIGNOFF_EARLIER_OUT)/$*
 
 # CI
 # The function checks, the early sign-off run on the placed design, the rest
@@ -338,3 +384,17 @@ released-check: $(LAST).odb $(ECO)/2_repair.odb
 		if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "released-check: PASS: $$1 $$actual"; \
 		else echo "released-check: FAIL: $$1 is $$actual, $$2 gives '$$expected'"; status=1; fi; \
 	done; exit $$status
+
+# Each earlier release's configuration, constraints, design file and RTL
+# sources against its release commit, and the built files that its sign-off
+# reads against the sums in runs/released (design review DR-25). A sum that no
+# release run recorded is shown as first recorded, with the commit that
+# recorded it. With the earlier layouts built on a clean, committed tree,
+# python3 scripts/release_unchanged.py write records such sums; it writes
+# nothing unless the release runs' sums hold, and never changes a sum.
+.PHONY: released-unchanged released-sources released-sums
+released-unchanged: released-sources released-sums
+released-sources:
+	$(PYTHON_EXE) scripts/release_unchanged.py sources $(SIGNOFF_EARLIER_CONFIGS)
+released-sums:
+	$(PYTHON_EXE) scripts/release_unchanged.py sums $(SIGNOFF_EARLIER_CONFIGS)
