@@ -86,13 +86,39 @@ puts "place: $placed pass-through flops placed"
 buffer_ports
 global_placement -timing_driven -routability_driven -density 0.60
 
-# INPUT BUFFERS AT THE PINS
-# As in release 1.0: each input buffer stands beside its pin, so that a
-# hand-off timing view holds the wire to its loads inside its arcs.
+# PORT BUFFERS
+# Timing-driven placement takes a few input buffers out again (three ports met
+# logic directly in a first build), so those are put back.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
+set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block $buffer_master "input_buffer_$restored"]
+    set inner [odb::dbNet_create $block "input_buffer_${restored}_net"]
+    foreach load $loads {
+        $load disconnect
+        $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $buffer setPlacementStatus PLACED
+    incr restored
+}
+global_connect
+puts "place: $restored input buffers put back"
+
+# INPUT BUFFERS AT THE PINS
+# As in release 1.0: each input buffer stands beside its pin, so that a
+# hand-off timing view holds the wire to its loads inside its arcs.
 set moved 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
@@ -116,6 +142,12 @@ puts "place: $moved input buffers moved to their pins"
 # DR-23).
 source scripts/scan_stitch.tcl
 source flow/square/spares.tcl
+
+# Every port net is held from here on, so that no repair removes its buffer.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} { $net setDoNotTouch 1 }
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
