@@ -8,6 +8,10 @@ HANDOFF := build/handoff
 CI := build/ci
 SIGNOFF_CONFIG ?= signoff/sic.toml
 PYTHON_EXE ?= python3
+# Extra options of the scan shift simulation and the Vt report; the derivative
+# gives its spare list.
+SCAN_SHIFT_FLAGS ?=
+VT_REPORT_FLAGS ?=
 DESIGN ?= design.json
 # The functional constraints and the clock stage's script; the 1.15 GHz grade
 # gives its own, and the released builds take these defaults.
@@ -132,7 +136,7 @@ $(CHECKS)/netlist.v: $(LAST).def scripts/write_netlist.tcl
 		> $(CHECKS)/write_netlist.log 2>&1 || { tail -20 $(CHECKS)/write_netlist.log; exit 1; }
 
 scan-shift: $(CHECKS)/netlist.v
-	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $< --out $(CHECKS)/scan_shift --threads 4
+	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $< --out $(CHECKS)/scan_shift --threads 4 $(SCAN_SHIFT_FLAGS)
 
 four-state: $(CHECKS)/netlist.v $(FLOW)/synth/sic.v
 	tools/four_state.sh $(CHECKS)/four_state rtl $(RTL)
@@ -141,7 +145,7 @@ four-state: $(CHECKS)/netlist.v $(FLOW)/synth/sic.v
 
 vt-report: $(LAST).def $(LAST).gds $(CHECKS)/netlist.v
 	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(LAST).gds --netlist $(CHECKS)/netlist.v \
-		--lef $(KIT)/lef/*.lef --out $(CHECKS)/vt_report
+		--lef $(KIT)/lef/*.lef --out $(CHECKS)/vt_report $(VT_REPORT_FLAGS)
 
 # The RTL is proved against the synthesized netlist, guided by the stages of
 # synthesis, and that netlist against the routed one, register by register.
@@ -173,7 +177,8 @@ checks: scan-shift four-state vt-report equivalence clock-report tap-report
 VIEW_CORNERS := SS TT FF
 HANDOFF_RUN ?= unnamed
 FLOW_LIBRARY = Makefile design.json kit/make_kit.py tools/tools.mk tools/synth.tcl scripts/write_gds.py \
-	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc) $(wildcard eco/*)
+	$(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(wildcard constraints/*.sdc) $(wildcard eco/*) $(FLOW_LIBRARY_EXTRA)
+FLOW_LIBRARY_EXTRA ?=
 handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
@@ -187,7 +192,7 @@ handoff: $(LAST).gds $(LAST).odb $(LAST).spef $(CHECKS)/netlist.v
 	cp $(CHECKS)/netlist.v $(HANDOFF)/sic.v
 	cp $(FUNC_SDC) constraints/shift.sdc $(HANDOFF)/sdc/
 	$(PYTHON_EXE) scripts/vt_report.py --def $(LAST).def --gds $(HANDOFF)/sic.gds --netlist $(HANDOFF)/sic.v \
-		--lef $(KIT)/lef/*.lef --out $(HANDOFF)/vt > $(HANDOFF)/logs/vt_report.log 2>&1 \
+		--lef $(KIT)/lef/*.lef --out $(HANDOFF)/vt $(VT_REPORT_FLAGS) > $(HANDOFF)/logs/vt_report.log 2>&1 \
 		|| { cat $(HANDOFF)/logs/vt_report.log; exit 1; }
 	tar --sort=name --mtime=@0 --owner=0 --group=0 --numeric-owner -cf - $(FLOW_LIBRARY) | gzip -n > $(HANDOFF)/sic_flow.tar.gz
 	@for view in sic.gds sic.lef sic.v vt/vt.txt sic_flow.tar.gz sdc/$(notdir $(FUNC_SDC)) sdc/shift.sdc sdc/func_views.sdc \
@@ -235,8 +240,10 @@ SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
 SIGNOFF_EARLIER_OUT ?= build/signoff/earlier
 SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS)
 
-# The derivative's layout with its routed netlist, and its checks.
-SQUARE_THREADS ?= 4
+# The derivative's layout with its routed netlist, and its checks. Its global
+# placement differs with the thread count (an input buffer landed on another
+# port at 4 threads than at 8), so it is built at 8, as its record was.
+SQUARE_THREADS ?= 8
 SIGNOFF_SQUARE_LAYOUT ?= square
 SIGNOFF_SQUARE_CHECKS ?= square-checks
 
@@ -316,22 +323,26 @@ $(SIGNOFF_FAULTS): signoff-faults-%:
 
 # CI
 # The function checks, the early sign-off run on the placed design, the rest
-# of the layout with its checks, and the 1.15 GHz grade's layout with its
-# checks run side by side, each on its own share of the cores. Every job runs
-# to its end, and a failure of any fails CI.
-CI_EARLY_CORES ?= 2
-CI_LAYOUT_THREADS ?= 5
-CI_GRADE_THREADS ?= 3
-.PHONY: ci-function ci-early ci-layout ci-grade
+# of the layout with its checks, the 1.15 GHz grade's layout with its checks,
+# and the derivative's layout with its early run and checks run side by side,
+# each on its own share of the cores: six for the function checks, one for the
+# early run, four for the released layout, two for the grade and two for the
+# derivative's layout with one more for its early run (design review DR-26).
+# Every job runs to its end, and a failure of any fails CI.
+CI_EARLY_CORES ?= 1
+CI_LAYOUT_THREADS ?= 4
+CI_GRADE_THREADS ?= 2
+CI_SQUARE_THREADS ?= 2
+.PHONY: ci-function ci-early ci-layout ci-grade ci-square
 
-# The patched copy of the macro gating ECO is synthesized first, since both
-# the function job and the layout job read it; the grade's copy is written
-# first, since the function job reads its design file.
+# The patched copy of the macro gating ECO is synthesized first, since the
+# function job, the layout job and the derivative read it; the grade's copy is
+# written first, since the function job reads its design file.
 ci:
 	@mkdir -p $(CI)
 	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy
-	$(MAKE) --no-print-directory -j 4 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-		ci-function ci-early ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 5 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+		ci-function ci-early ci-layout ci-grade ci-square
 
 # The function checks of the three configurations run side by side, each on
 # CI_FUNCTION_JOBS cores: lock, design, bench, coverage and mutants. The grade
@@ -363,6 +374,11 @@ ci-layout: $(FLOW)/7_place.def
 # The grade's synthesis and layout, its route check and its two proofs.
 ci-grade:
 	$(MAKE) THREADS=$(CI_GRADE_THREADS) grade-1150-ci
+
+# The derivative's layout, early run and checks. Its function checks and RTL
+# proof are release 1.1's, whose design file and netlist it takes.
+ci-square:
+	$(MAKE) SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)

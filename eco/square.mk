@@ -12,7 +12,8 @@ SQUARE_CONFIG := signoff/sic_square.toml
 SQUARE_SPARES := $(SQUARE)/7_place.spares
 
 .PHONY: square square-synth square-place square-route square-layout square-reports square-checks square-signoff \
-	square-ci square-handoff square-view-check square-early square-check-floorplan square-route-proof
+	square-ci square-handoff square-view-check square-early square-check-floorplan square-route-proof square-spare-check \
+	square-route-check
 
 ifeq ($(filter $(SQUARE),$(FLOW)),)
 # THE DERIVATIVE'S NETLIST
@@ -30,7 +31,9 @@ SQUARE_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(SQUARE)/synth/s
 	CHECKS=$(SQUARE)/checks DESIGN=$(ECO)/design.json CTS_SCRIPT=flow/cts_gated.tcl \
 	FLOORPLAN_SCRIPT=flow/square/floorplan.tcl MACROS_SCRIPT=flow/square/macros.tcl PINS_SCRIPT=flow/square/pins.tcl \
 	PLACE_SCRIPT=flow/square/place.tcl PLACE_INPUTS="scripts/scan_stitch.tcl flow/square/spares.tcl" \
-	SIGNOFF_CONFIG=$(SQUARE_CONFIG) HANDOFF=$(SQUARE)/handoff VIEW_CHECK=$(SQUARE)/checks/view_check
+	SIGNOFF_CONFIG=$(SQUARE_CONFIG) HANDOFF=$(SQUARE)/handoff VIEW_CHECK=$(SQUARE)/checks/view_check \
+	SCAN_SHIFT_FLAGS="--spares $(SQUARE_SPARES)" VT_REPORT_FLAGS="--spares $(SQUARE_SPARES)" \
+	FLOW_LIBRARY_EXTRA="$(wildcard flow/square/*.tcl)"
 
 square-place: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
 	$(SQUARE_MAKE) $(SQUARE)/7_place.def $(SQUARE)/place.png
@@ -75,4 +78,57 @@ square-route-proof: $(SQUARE)/checks/netlist.v
 
 $(SQUARE)/checks/netlist.v: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
 	$(SQUARE_MAKE) $@
+
+# The spares on the placed and on the routed layout: count, kinds, the grid
+# rule, ties and clocks.
+square-spare-check: $(SQUARE)/7_place.def $(SQUARE)/10_eco.def
+	$(PYTHON_EXE) scripts/spare_check.py --def $(SQUARE)/7_place.def --spares $(SQUARE_SPARES) \
+		--lef $(KIT)/lef/*.lef --lib $(KIT)/lib/*_SS_*.lib*
+	$(PYTHON_EXE) scripts/spare_check.py --def $(SQUARE)/10_eco.def --spares $(SQUARE_SPARES) \
+		--lef $(KIT)/lef/*.lef --lib $(KIT)/lib/*_SS_*.lib*
+
+square-route-check: $(SQUARE)/10_eco.def
+	$(SQUARE_MAKE) route-check
+
+# CHECKS
+# The project's checks on the derivative's build. Its function checks and the
+# RTL proof are release 1.1's, on the same design file and netlist.
+square-checks: square
+	$(SQUARE_MAKE) scan-shift four-state vt-report clock-report tap-report
+	$(MAKE) --no-print-directory square-check-floorplan square-spare-check square-route-check square-route-proof
+
+square-signoff: square
+	signoff run $(SQUARE_CONFIG) $(SIGNOFF_FLAGS)
+
+# The early sign-off run on the placed layout with the spares in.
+square-early: $(SQUARE)/7_place.def
+	signoff run $(SQUARE_CONFIG) --early $(SQUARE)/7_place.def
+
+# HAND-OFF
+# The derivative's set in the form of the earlier releases', with its own flow
+# scripts in the flow library.
+square-handoff: square
+	$(SQUARE_MAKE) handoff
+
+square-view-check:
+	$(SQUARE_MAKE) view-check
+
+# CI
+# The derivative's layout through the ECO stage with its early sign-off run on
+# the placed layout beside it, then its route, floorplan and spare checks and
+# its route proof. The layout takes SQUARE_CI_THREADS, the early run
+# SQUARE_CI_EARLY_JOBS.
+SQUARE_CI_THREADS ?= 3
+SQUARE_CI_EARLY_JOBS ?= 1
+.PHONY: square-ci-layout square-ci-early
+square-ci: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
+	$(SQUARE_MAKE) THREADS=$(SQUARE_CI_THREADS) $(SQUARE)/7_place.def
+	$(MAKE) --no-print-directory -j 2 --output-sync=target square-ci-layout square-ci-early
+
+square-ci-layout:
+	$(SQUARE_MAKE) THREADS=$(SQUARE_CI_THREADS) $(SQUARE)/10_eco.def $(SQUARE)/checks/netlist.v
+	$(MAKE) --no-print-directory square-route-check square-check-floorplan square-spare-check square-route-proof
+
+square-ci-early:
+	signoff run $(SQUARE_CONFIG) -j $(SQUARE_CI_EARLY_JOBS) --early $(SQUARE)/7_place.def --out $(CI)/early_square
 endif
