@@ -7,18 +7,43 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lef] { read_lef $lef }
 read_def $def_file
 foreach library [concat $kit_libs(SS) $kit_macro_lib] { read_liberty $library }
 
+# SPARE CELLS
+# The derivative names its spare list; its cells are counted apart from the
+# design's.
+set block [ord::get_db_block]
+set spares {}
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    set handle [open $::env(CHECK_SPARES)]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {![string match "#*" [lindex $lines 0]]} { error "clock_report: $::env(CHECK_SPARES) does not begin with its comment line" }
+    foreach line [lrange $lines 1 end] {
+        if {[llength $line] != 3 || ![string match spare_* [lindex $line 0]]} {
+            error "clock_report: $::env(CHECK_SPARES) holds a line that is not 'NAME MASTER MODULE': $line"
+        }
+        set inst [$block findInst [lindex $line 0]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $line 1]} {
+            error "clock_report: listed spare [lindex $line 0] is not in $def_file as [lindex $line 1]"
+        }
+        dict set spares [lindex $line 0] 1
+    }
+    if {![dict size $spares]} { error "clock_report: $::env(CHECK_SPARES) lists no spare" }
+}
+
 # UTILIZATION
 # Taps, fill and decaps are left out of the placed area.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
+    if {[dict exists $spares [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -41,11 +66,15 @@ source $kit_rc
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $kit_rcx_rules
 
+# The spare flops are sinks of the tree, so their arrivals count in the skew
+# and the insertion delay; only the register count leaves them out.
 set arrivals {}
 set unbuffered 0
+set spare_registers 0
 foreach pin [all_registers -clock clk_smp -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match fakeram* [get_property $cell ref_name]]} continue
+    if {[dict exists $spares [get_full_name $cell]]} { incr spare_registers }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         error "clock_report: [get_full_name $pin] has no clock arrival"
@@ -55,7 +84,7 @@ foreach pin [all_registers -clock clk_smp -edge_triggered -clock_pins] {
     if {[llength [get_ports -quiet -of_objects $net]]} { incr unbuffered }
 }
 set count [llength $arrivals]
-if {$count == 0} { error "clock_report: clk_smp reaches no register" }
+if {$count == $spare_registers} { error "clock_report: clk_smp reaches no register" }
 if {$unbuffered} { error "clock_report: $unbuffered registers take clk_smp straight from its port, so the layout has no clock tree" }
 
 set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -67,9 +96,11 @@ set report [open $report_file w]
 puts $report "figure,value,unit"
 puts $report [format "utilization,%.1f,%%" $utilization]
 puts $report [format "standard_cell_area,%.1f,um2" [expr {$cell_area / 1e6}]]
+if {[dict size $spares]} { puts $report [format "spare_cell_area,%.1f,um2" [expr {$spare_area / 1e6}]] }
 puts $report [format "macro_area,%.1f,um2" [expr {$macro_area / 1e6}]]
 puts $report [format "core_area,%.1f,um2" [expr {$core_area / 1e6}]]
-puts $report "clk_smp_registers,$count,"
+puts $report "clk_smp_registers,[expr {$count - $spare_registers}],"
+if {[dict size $spares]} { puts $report "clk_smp_spare_registers,$spare_registers," }
 puts $report [format "clk_smp_skew,%.1f,ps" [expr {$latest - $earliest}]]
 puts $report [format "clk_smp_insertion_delay,%.1f,ps" $mean]
 puts $report [format "clk_smp_earliest,%.1f,ps" $earliest]

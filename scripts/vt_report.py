@@ -21,6 +21,23 @@ def fail(message):
     sys.exit(1)
 
 
+# SPARE CELLS
+# The derivative's list: a comment line, then name, master and module.
+def read_spares(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        fail(f"{path} does not begin with its comment line")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if len(words) != 3 or not words[0].startswith("spare_"):
+            fail(f"{path} line {number} is not 'NAME MASTER MODULE': {line!r}")
+        spares[words[0]] = words[1]
+    if not spares:
+        fail(f"{path} lists no spare")
+    return spares
+
+
 def flavour(master):
     match = STANDARD_CELL.search(master)
     return FLAVOURS[match.group(1)] if match else "none"
@@ -147,9 +164,11 @@ def main():
     parser.add_argument("--hold-buffers", nargs="*", default=["hold*"])
     parser.add_argument("--port-buffers", nargs="*", default=["input*", "output*", "scan_in_buffer_*", "scan_out_buffer_*"])
     parser.add_argument("--out", default="build/checks/vt_report")
+    parser.add_argument("--spares")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.gds, *arguments.lef, *([arguments.netlist] if arguments.netlist else [])]:
+    optional = [path for path in (arguments.netlist, arguments.spares) if path]
+    for path in [arguments.def_file, arguments.gds, *arguments.lef, *optional]:
         if not Path(path).is_file():
             fail(f"{path} is missing")
 
@@ -157,11 +176,18 @@ def main():
     instances, clock_drivers = def_design(arguments.def_file)
     if not clock_drivers:
         fail(f"{arguments.def_file} has no buffer on a clock net, so the clock tree can't be counted")
+    spares = read_spares(arguments.spares) if arguments.spares else {}
+    absent = sorted(name for name in spares if instances.get(name) != spares[name])
+    if absent:
+        fail(f"{len(absent)} listed spares are not in {arguments.def_file} with their masters, such as {absent[0]}")
     counts = defaultdict(int)
     area = defaultdict(float)
     unsized = set()
     for name, master in instances.items():
-        kind = classify(name, master, arguments.macro, clock_drivers, arguments.hold_buffers, arguments.port_buffers)
+        if name in spares:
+            kind = "spare"
+        else:
+            kind = classify(name, master, arguments.macro, clock_drivers, arguments.hold_buffers, arguments.port_buffers)
         vt = flavour(master)
         counts[(kind, vt)] += 1
         if master in areas:
@@ -171,7 +197,8 @@ def main():
     gds_cells, gds_slvt_cells, gds_slvt_placements = gds_slvt(arguments.gds)
 
     # REPORT
-    # Shares count logic cells alone, without macros, taps and fill.
+    # Shares count logic cells alone, without macros, taps and fill. Listed
+    # spares get a row of their own below the shares and count in neither.
     functional = [kind for kind in CLASSES if kind not in ("macro", "tap", "fill")]
     functional_count = {vt: sum(counts[(kind, vt)] for kind in functional) for vt in VT_COLUMNS}
     functional_area = {vt: sum(area[(kind, vt)] for kind in functional) for vt in VT_COLUMNS}
@@ -179,12 +206,16 @@ def main():
     area_total = sum(functional_area.values())
     header = ("class", "RVT", "RVT um2", "LVT", "LVT um2", "SLVT", "other", "other um2")
     rows = [header]
-    for kind in CLASSES:
+
+    def class_row(kind):
         other = sum(count for (k, vt), count in counts.items() if k == kind and vt not in VT_COLUMNS)
         other_area = sum(value for (k, vt), value in area.items() if k == kind and vt not in VT_COLUMNS)
-        rows.append((kind, str(counts[(kind, "RVT")]), f"{area[(kind, 'RVT')]:.1f}",
-                     str(counts[(kind, "LVT")]), f"{area[(kind, 'LVT')]:.1f}", str(counts[(kind, "SLVT")]),
-                     str(other), f"{other_area:.1f}"))
+        return (kind, str(counts[(kind, "RVT")]), f"{area[(kind, 'RVT')]:.1f}",
+                str(counts[(kind, "LVT")]), f"{area[(kind, 'LVT')]:.1f}", str(counts[(kind, "SLVT")]),
+                str(other), f"{other_area:.1f}")
+
+    for kind in CLASSES:
+        rows.append(class_row(kind))
     rows.append(("all logic", str(functional_count["RVT"]), f"{functional_area['RVT']:.1f}",
                  str(functional_count["LVT"]), f"{functional_area['LVT']:.1f}", str(functional_count["SLVT"]), "", ""))
     if count_total:
@@ -193,6 +224,8 @@ def main():
                      f"{100 * functional_count['LVT'] / count_total:.1f}%",
                      f"{100 * functional_area['LVT'] / area_total:.1f}%",
                      f"{100 * functional_count['SLVT'] / count_total:.1f}%", "", ""))
+    if spares:
+        rows.append(class_row("spare"))
 
     slvt_instances = sum(count for (_, vt), count in counts.items() if vt == "SLVT")
     checks = [("SLVT instances in the DEF", slvt_instances)]
@@ -215,7 +248,8 @@ def main():
     (out / "vt.txt").write_text(table)
     print(table, end="")
 
-    unknown = sum(count for (kind, vt), count in counts.items() if kind in functional and vt not in ("RVT", "LVT"))
+    unknown = sum(count for (kind, vt), count in counts.items()
+                  if kind in functional + ["spare"] and vt not in ("RVT", "LVT"))
     if any(value for _, value in checks):
         fail(", ".join(f"{value} {name}" for name, value in checks if value))
     if unknown:
