@@ -326,3 +326,71 @@ project's own.
      - ``r18_grade_record`` (peak 38.2 GB for the two runs side by side); the release run
        ``r19_release``, one ``make signoff`` from a clean clone in which all three runs ended in
        ``SIGNOFF PASS``, 5 h 12 min and make's exit status 0, with a peak of 38.2 GB of 47 GB and no run killed
+
+Release 1.3 review
+------------------
+
+Release 1.3 is a derivative of release 1.1 on a near-square slot, with a new floorplan, pins on
+other edges and spare cells (Silverweed-SIC specification, section Release 1.3). Its plan was
+reviewed against the requirements, the released project and its checks and records, and the four
+cases DR-23 to DR-26 below came of it. Two points of DR-23 and DR-24 rested on a reading of the
+tools that had not run; what the runs showed is given with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The floorplan check and the scan shift simulation count every SDFH instance, so about 146
+       spare flops on no chain fail them. Spares placed before the stitch would be stitched, and a
+       spare flop with a constant D could end a chain. Exclusions written into the released
+       scripts would change files that the earlier configurations' faults run.
+     - high
+     - Spares go in after the stitch. The spare script writes the list of the spares it adds, and
+       the floorplan check, the scan shift simulation and the route proof pass over exactly the
+       listed cells through options that are off for the released builds. Each fails if a listed
+       spare drives a load, has an input other than its clock off its module's tie net, or sits
+       on a chain. The route proof turned out to pass unpaired spare flops on its own, and to pair
+       a renamed register by its function, so with the list it also fails unless every register
+       pairs by name.
+     - The planted faults ``dr23_flop_renamed_spare``, ``dr23_spare_named_apart`` and
+       ``dr23_spare_untied`` of ``sic_square``; the route proof with the spares in on the
+       derivative's build (11,512 registers paired by name); the checks seen to fail on a first
+       build in which repair had given 1,460 spare inputs tie cells of their own
+   * - DR-24
+     - A spare flop with a tied clock pin is an unclocked register, which sign-off's
+       ``constrained`` check fails. CI read no derivative configuration, so ``sic_square.toml``
+       would first be read in a release run.
+     - medium
+     - The spare flops' clock pins hang on the ``clk_smp`` net before the tree, so they are sinks
+       of the tree. CI runs the derivative's early sign-off run on its placed layout with the
+       spares in.
+     - The early run in CI (``constrained``, 19 of 19, and the taps); the whole runs'
+       ``constrained`` and ``clocks`` (16 of 16) with the 146 spare flops on the tree
+   * - DR-25
+     - Four whole runs no longer fit in one make target and a session. Showing an earlier release
+       unchanged by the files its sign-off reads would miss a changed make rule, which its
+       planted faults run, and a database sum does not cover the GDS and netlists written from
+       it.
+     - high
+     - ``make signoff`` signs off the release being made whole, and shows each earlier release
+       unchanged: the sums of the DEF, GDS, synthesized and routed netlists it reads against its
+       release run's manifests (``runs/released`` where a release run recorded none), its
+       configuration, constraints, design file and RTL unchanged since its release commit, its
+       ``lock`` and ``faults`` again under the current scripts, and the project's checks on its
+       build. ``make signoff-all`` keeps the four whole runs.
+     - The source check seen to fail on a changed constraint line; the release run of 1.3, still
+       to run
+   * - DR-26
+     - CI already gave 16 threads of the 15 cores to its jobs and took 1,608 s; the derivative's
+       layout and proofs add about an hour of thread time.
+     - low
+     - The derivative takes release 1.1's synthesis of the patched copy as its netlist and
+       golden, so CI runs only its route proof besides its layout, early run, route, floorplan
+       and spare checks. The cores are split again with the derivative's share stated.
+     - A timed ``.ci/run`` from a clean clone with an empty HOME (README, Building and testing)

@@ -27,7 +27,7 @@ square-synth: $(SQUARE)/synth/sic.v
 # THE DERIVATIVE'S BUILD
 # A second make runs the released rules with the derivative's build folder,
 # scripts, clock stage and design file (release 1.1's patched copy).
-SQUARE_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(SQUARE)/synth/sic.v FLOW=$(SQUARE) LAST=$(SQUARE)/10_eco \
+SQUARE_MAKE = CHECK_SPARES=$(SQUARE_SPARES) $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(SQUARE)/synth/sic.v FLOW=$(SQUARE) LAST=$(SQUARE)/10_eco \
 	CHECKS=$(SQUARE)/checks DESIGN=$(ECO)/design.json CTS_SCRIPT=flow/cts_gated.tcl \
 	FLOORPLAN_SCRIPT=flow/square/floorplan.tcl MACROS_SCRIPT=flow/square/macros.tcl PINS_SCRIPT=flow/square/pins.tcl \
 	PLACE_SCRIPT=flow/square/place.tcl PLACE_INPUTS="scripts/scan_stitch.tcl flow/square/spares.tcl" \

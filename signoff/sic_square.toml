@@ -73,3 +73,55 @@ reason = "the derivative has its own slot, pin edges and floorplan, and release 
 [[goal]]
 figure = "power_mw"                 # release 1.1's goal, macro clocks gated
 max = 110
+
+# PLANTED FAULTS
+# The derivative's own faults, each on its build. The bench's faults and the
+# project's checks are planted in the released configuration on the same
+# bench and scripts.
+
+# The slot: a pin on another edge, and the outline turned, whose area the
+# locked limits still accept.
+[[fault]]
+name = "pin_edge"
+build = "python3 tests/faults/square_floorplan_damage.py pin_edge"
+command = "make -o build/square/7_place.odb square-check-floorplan"
+says = "pin out_tvalid is on the south edge, expected north"
+needs = ["$square/7_place.def", "$square/7_place.spares", "build/kit/lef/*", "build/kit/lib/*_SS_*", "build/kit/lib/fakeram_256x64.lib"]
+
+[[fault]]
+name = "outline_turned"
+build = "python3 tests/faults/square_floorplan_damage.py outline"
+command = "make -o build/square/7_place.odb square-check-floorplan"
+says = "is not the slot's 235.440 x 237.600 um"
+needs = ["$square/7_place.def", "$square/7_place.spares", "build/kit/lef/*", "build/kit/lib/*_SS_*", "build/kit/lib/fakeram_256x64.lib"]
+
+# Design review DR-23: a functional flop named spare_* is still a functional
+# flop, and a spare input off its tie net fails.
+[[fault]]
+name = "dr23_flop_renamed_spare"
+build = "python3 tests/faults/square_floorplan_damage.py spare_renamed"
+command = "make -o build/square/7_place.odb square-check-floorplan"
+says = "1 scan flops are on no chain"
+needs = ["$square/7_place.def", "$square/7_place.spares", "build/kit/lef/*", "build/kit/lib/*_SS_*", "build/kit/lib/fakeram_256x64.lib"]
+
+[[fault]]
+name = "dr23_spare_named_apart"
+build = "python3 tests/faults/spare_damage.py renamed"
+command = "make -o build/square/7_place.odb -o build/square/10_eco.odb square-spare-check"
+says = "instances named spare_* that are not listed: 1"
+needs = ["$square/7_place.def", "$square/10_eco.def", "$square/7_place.spares", "$square/checks/netlist.v", "build/kit/lef/*", "build/kit/lib/*_SS_*"]
+
+[[fault]]
+name = "dr23_spare_untied"
+build = "python3 tests/faults/spare_damage.py untied"
+command = "make -o build/square/7_place.odb -o build/square/10_eco.odb square-spare-check"
+says = "spare inputs off their module's tie nets: 1"
+needs = ["$square/7_place.def", "$square/10_eco.def", "$square/7_place.spares", "build/kit/lef/*", "build/kit/lib/*_SS_*"]
+
+# Design review DR-15 in the derivative: the released clock stage on the gated
+# netlist hangs each macro on a new buffer and leaves its gate driving nothing.
+[[fault]]
+name = "dr15_released_clock_stage"
+build = "make -o build/kit/kit.mk -o build/square/7_place.odb -o build/square/synth/sic.v FLOW=build/square LAST=build/square/10_eco DESIGN=build/eco/macro_gating/design.json CTS_SCRIPT=flow/cts.tcl build/square/10_eco.def"
+fails = "equiv"
+needs = ["$square/7_place.odb", "$square/synth/sic.v", "$eco/design.json", "$eco/rtl/*", "$eco/copy/synth/sic.v", "build/kit/*", "build/kit/lib/*", "build/kit/lef/*"]
