@@ -253,6 +253,31 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,105, 12,124 and 12,693 um² of cells; 64.6%, 64.6%, 65.7%
      - 81,480, 81,626 and 86,019
 
+   * - r20_square_place
+     - edb1daf, the derivative from an empty folder
+     - 13
+     - the derivative's floorplan judged at placement and global route: no overflow after the
+       router's extra iterations, no read path of the delay line under 50 ps once routed
+     - +26.6 ps (ECO stage's extraction)
+     - 0
+     - +11.9 ps (ECO stage's extraction)
+     - 0 after extra iterations
+     - 0 router violations
+     - not reported
+     - not reported
+   * - r21_square_record
+     - a7458e7 (layout), 1d78d22 (configuration); faults at 84216e3
+     - 13
+     - the derivative's first whole run with --record: SIGNOFF PASS, 29 checks, record written;
+       faults 6 of 6 run apart; a first whole run on edb1daf failed port_buffers
+     - +22.6 ps (1.3)
+     - 0
+     - +10.1 ps
+     - not reported
+     - 0 violations, 93,559 markers in stock rules not judged
+     - 12,331 um² of cells (128.8 um² of spares), 65.0%
+     - 83,008 (1,022 spares)
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -294,6 +319,10 @@ The records are:
 - r19_release, the release run of release 1.2.1: releases 1.0, 1.1 and the grade signed off under
   the release bars in one make signoff on a clean clone beside the lock, with its memory, length
   and exit status, and the grade's hand-off built on it.
+- r20_square_place, the derivative's floorplan at placement and global route, with its endpoints
+  under 50 ps by unit and its placed picture.
+- r21_square_record, the derivative's first whole sign-off run, which wrote its record, and the
+  run before it that found three input ports without a buffer.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.

@@ -50,3 +50,20 @@ sic_macro_gating,setup_slack_ns,0.021292
 sic_macro_gating,synth_cells,70358
 sic_macro_gating,timed_endpoints,51006
 sic_macro_gating,wire_length_um,853686
+sic_square,bench_cycles,46120
+sic_square,bench_samples_per_cycle,1
+sic_square,bench_window_end_ns,36684.1
+sic_square,bench_window_start_ns,3261
+sic_square,cell_area_um2,12331.2
+sic_square,core_area_um2,53915.7
+sic_square,die_area_um2,55940.5
+sic_square,excepted_endpoints,1100
+sic_square,exceptions,20
+sic_square,hold_slack_ns,0.010092
+sic_square,max_delays_ns,10.909
+sic_square,period_ns,0.909
+sic_square,power_mw,101.646
+sic_square,setup_slack_ns,0.022565
+sic_square,synth_cells,70879
+sic_square,timed_endpoints,51006
+sic_square,wire_length_um,918260
