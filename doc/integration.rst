@@ -426,3 +426,104 @@ is byte for byte release 1.1's. Its view check passed at SS and FF, all 4,488 ar
 largest difference is 1.78 ps (``scan_in`` setup at FF, pessimistic), and ``out_tready`` hold at SS
 now differs by 0.29 ps. The clock figures and port slacks above, from ``r18_grade_record``, are
 those of the same layout, which the release run rebuilt with the same sign-off figures.
+
+Release 1.3: the derivative on the near-square slot
+---------------------------------------------------
+
+Release 1.3 is release 1.1's function in the slot of the second modem chip, beside its front end
+(Silverweed-SIC specification, section Release 1.3). The die is 235.44 x 237.60 um. Ports, clocks,
+port budgets, constraints and function are release 1.1's, and ``make square-handoff`` writes the
+hand-off set under ``build/square/handoff`` in the form of the earlier releases, with the
+derivative's own layout scripts in its flow library. The figures below come from the whole run
+``r21_square_record`` unless a run is named.
+
+Pins
+~~~~
+
+The abstract is a ``CLASS BLOCK`` of 235.440 x 237.600 um with 567 signal pins and the two supply
+pins, and obstructs M1 to M9 over the whole die. North and south pins are on M5, west and east pins
+on M4. Bit 0 of each bus is the westernmost on the north and south edges and the southernmost on
+the west and east edges; ``pass_in[b]`` and ``pass_out[b]`` stand at the same x.
+
+=======  ==========================================================  =====  =======  ====================
+edge     pins                                                        layer  pitch    span (um)
+=======  ==========================================================  =====  =======  ====================
+north    ``pass_in[191:0]``                                          M5     0.384    x 8.94 to 82.28
+north    ``out_tdata[23:0]``, ``out_tvalid``, ``out_tready``         M5     0.384    x 112.91 to 122.51
+south    ``pass_out[191:0]``                                         M5     0.384    x 8.94 to 82.28
+south    ``rx_tdata[23:0]``, ``rx_tvalid``, ``rx_tready``            M5     0.384    x 112.91 to 122.51
+west     ``tx_tdata[15:0]``, ``tx_tvalid``, ``tx_tready``            M4     0.192    y 117.18 to 120.44
+east     ``scan_in[15:0]``, ``scan_en``, ``test_mode``               M4     0.192    y 53.44 to 56.70
+east     ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,       M4     0.192    y 111.32 to 126.30
+         ``clk_smp``, ``rst_smp_n``, ``clk_cfg``, ``rst_cfg_n``,
+         ``cfg_ack``, ``cfg_rdata``
+east     ``scan_out[15:0]``                                          M4     0.192    y 181.12 to 184.00
+=======  ==========================================================  =====  =======  ====================
+
+The supply pins are the M9 straps, 21 for VDD and 22 for VSS, 1.6 um wide at a pitch of 10.8 um,
+as in release 1.0. Sign-off measured 0.58% of static drop with ideal supplies at them.
+
+Clocks and port slacks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter on the east edge, so the ``clk_smp`` tree's mean arrival at SS is 15.4 ps later
+than release 1.0's (347.9 ps). The top balances to the derivative's own arrivals or views.
+
+=========================================  ========  ========  ========  ========  ========  ========
+figure (run ``r21_square_record``)         ``clk_smp``                   ``clk_cfg``
+-----------------------------------------  ----------------------------  ----------------------------
+corner                                     SS        TT        FF        SS        TT        FF
+=========================================  ========  ========  ========  ========  ========  ========
+mean arrival                               363.3 ps  259.8 ps  200.8 ps  255.3 ps  184.3 ps  143.3 ps
+port registers                             681       681       681       123       123       123
+port registers, farthest from the mean     9.7 ps    8.6 ps    7.8 ps    3.6 ps    4.9 ps    5.1 ps
+=========================================  ========  ========  ========  ========  ========  ========
+
+Sign-off's clock skew is 23.9 ps, with the 146 spare flops among the sinks, and the worst clock
+slew at TT 25.8 ps. Port slacks in the functional mode, from the same run (``scripts/port_slacks.py``
+on sign-off's timing tables):
+
+=====================  ========  ==========  ===============  ================
+ports                  clock     outside     setup slack, SS  hold slack, FF
+                                 delay
+=====================  ========  ==========  ===============  ================
+``rx_tdata``           clk_smp   364 ps      277.1 ps         20.0 ps
+``rx_tvalid``          clk_smp   364 ps      223.7 ps         46.7 ps
+``rx_tready``          clk_smp   364 ps      236.2 ps         115.5 ps
+``tx_tdata``           clk_smp   455 ps      153.0 ps         30.0 ps
+``tx_tvalid``          clk_smp   455 ps      162.6 ps         35.8 ps
+``tx_tready``          clk_smp   455 ps      196.0 ps         95.3 ps
+``out_tdata``          clk_smp   409 ps      100.3 ps         81.4 ps
+``out_tvalid``         clk_smp   409 ps      165.6 ps         88.4 ps
+``out_tready``         clk_smp   409 ps      30.4 ps          41.5 ps
+``pass_in``            clk_smp   455 ps      129.2 ps         26.2 ps
+``pass_out``           clk_smp   455 ps      206.1 ps         57.0 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    3,979.8 ps       23.2 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,450.4 ps       82.5 ps
+``scan_in``            both      455 ps      95.7 ps          23.4 ps
+``scan_out``           both      455 ps      141.8 ps         55.4 ps
+=====================  ========  ==========  ===============  ================
+
+The worst setup slack at SS is +22.6 ps, inside the FIR, and the worst hold slack at FF +10.1 ps;
+the estimated power is 101.6 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 73 spare modules of 14 cells, 1,022 cells in all, for a later fix in the metal
+layers. Each module ``spare_NNN`` has two INVx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1,
+an XOR2x1, a BUFx2, two SDFHx1 and a TIELOx1 and TIEHIx1, all RVT. Every input but a flop's clock
+is on the module's tie nets ``spare_NNN_tie_lo`` or ``spare_NNN_tie_hi``, no output drives
+anything, and the flops' clock pins sit on ``clk_smp`` leaf nets, so a spare flop used in a fix is
+already clocked and balanced. The modules stand on a staggered grid of 44 by 22 um over the logic
+region and the channels. Every free point of the core lies within 23.1 um of a whole module's
+bounding box (the spare check), and the list of the spares is written beside the placed database
+(``build/square/7_place.spares``). A fix that takes a spare must take its input off the tie net,
+and the spare check and the route proof then no longer pass over that cell.
+
+Not checked
+~~~~~~~~~~~
+
+The derivative's hand-off and its view check ran on a trial build of the same layout: the LEF
+matched the layout and 4,488 arcs lay within 5 ps, the largest difference 4.47 ps (``out_tready``
+hold at SS, pessimistic). Its release run's hand-off is still to be built.
