@@ -826,7 +826,9 @@ east     ``scan_out``                                         M4     0.192 um   
 
 Bit b of ``pass_in`` and of ``pass_out`` stand at the same x, so the bus crosses the west field in a
 straight line on M5 above the macros' M4 obstruction. The west and east pins stand level with the
-horizontal channels, the only way past the macro rows on M4.
+horizontal channels, the only way past the macro rows on M4. Every input keeps its buffer beside
+its pin, as in release 1.0. Timing-driven placement took three of them out in a first build, so the
+placement script puts back any that is missing and holds the port nets from the stitch on.
 
 Pass-through stages
 ~~~~~~~~~~~~~~~~~~~
