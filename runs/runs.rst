@@ -278,6 +278,21 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 12,331 um² of cells (128.8 um² of spares), 65.0%
      - 83,008 (1,022 spares)
 
+   * - r22_release
+     - 4e700b5, a clean clone beside the lock built from an empty folder
+     - 13
+     - release run of 1.3 in one make signoff --release: the derivative SIGNOFF PASS (31 checks,
+       faults 6 of 6, record 19 of 19) with r21_square_record's figures; 1.0, 1.1 and the grade
+       shown unchanged (sources, sums, lock and faults, project checks); memory peak 22.9 GB;
+       hand-off built
+     - +22.6 ps (1.3)
+     - 0
+     - +10.1 ps
+     - not reported
+     - 0 violations
+     - 12,331 um² of cells (128.8 um² of spares), 65.0%
+     - 83,008 (1,022 spares)
+
 The records are:
 
 - r1_trial_16_taps, the first layout at 16 taps, which set the tap count to 13 and fixed the clock
@@ -323,6 +338,9 @@ The records are:
   under 50 ps by unit and its placed picture.
 - r21_square_record, the derivative's first whole sign-off run, which wrote its record, and the
   run before it that found three input ports without a buffer.
+- r22_release, the release run of release 1.3: the derivative signed off under the release bars and
+  the earlier releases shown unchanged in one make signoff on a clean clone beside the lock, with
+  its memory, length and exit status, and the derivative's hand-off built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
