@@ -384,8 +384,11 @@ tools that had not run; what the runs showed is given with each.
        configuration, constraints, design file and RTL unchanged since its release commit, its
        ``lock`` and ``faults`` again under the current scripts, and the project's checks on its
        build. ``make signoff-all`` keeps the four whole runs.
-     - The source check seen to fail on a changed constraint line; the release run of 1.3, still
-       to run
+     - The source check seen to fail on a changed constraint line; the release run ``r22_release``,
+       in which the derivative signed off whole under the release bars, the earlier releases'
+       sources and built files were unchanged (their sums against ``r14_release``, ``r19_release``
+       and ``runs/released``), their ``lock`` and ``faults`` passed (3 of 3, 5 of 5, 18 of 18) and
+       the project's checks passed on all four builds
    * - DR-26
      - CI already gave 16 threads of the 15 cores to its jobs and took 1,608 s; the derivative's
        layout and proofs add about an hour of thread time.

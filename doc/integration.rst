@@ -524,6 +524,8 @@ and the spare check and the route proof then no longer pass over that cell.
 Not checked
 ~~~~~~~~~~~
 
-The derivative's hand-off and its view check ran on a trial build of the same layout: the LEF
-matched the layout and 4,488 arcs lay within 5 ps, the largest difference 4.47 ps (``out_tready``
-hold at SS, pessimistic). Its release run's hand-off is still to be built.
+The derivative's hand-off was built on its release run ``r22_release`` (commit 4e700b5, a clean
+clone, ``make square-handoff``); its manifest is kept in ``runs/r22_release``. Its view check passed:
+the LEF matched the layout and 4,488 arcs lay within 5 ps, the largest difference 4.47 ps
+(``out_tready`` hold at SS, pessimistic). The release run rebuilt the layout of
+``r21_square_record`` byte for byte, so the figures above are also the release's.

@@ -7,9 +7,13 @@ Release 1.3 is release 1.1's function in the slot of a second modem chip: a die 
 constraints are release 1.1's. The outline, floorplan and pins are new, and the layout carries
 spare cells for a later fix in the metal layers.
 
-Its release run, one ``make signoff SIGNOFF_FLAGS=--release`` that signs the derivative off whole
-and shows the earlier releases unchanged, had not ended when these notes were written. The figures
-below are those of the derivative's first whole run ``r21_square_record``.
+Release 1.3 is released by its release run ``r22_release``: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 4e700b5 beside the lock, with no build folder,
+in which the derivative ended in ``SIGNOFF PASS`` under the release bars (31 checks, 6 of 6 planted
+faults, 19 of 19 figures within its record) and every earlier release was shown unchanged by its
+sources, its built files' sums, its ``lock`` and ``faults`` under the current scripts and the
+project's checks. Make exited with status 0 after 3 h 28 min. The figures below are that run's;
+they equal those of the derivative's first whole run ``r21_square_record`` to the last digit.
 
 The change
 ----------
@@ -40,11 +44,11 @@ The change
 Figures
 -------
 
-From the derivative's whole run ``r21_square_record`` (layout of commit a7458e7), against release
-1.1's release run ``r14_release`` (commit 0925fc1).
+From the release run ``r22_release`` (commit 4e700b5), against release 1.1's release run
+``r14_release`` (commit 0925fc1).
 
 ========================================  ====================  ========================
-figure                                    1.1, r14_release      1.3, r21_square_record
+figure                                    1.1, r14_release      1.3, r22_release
 ========================================  ====================  ========================
 die                                       346.03 x 162.00 um    235.44 x 237.60 um
 die area, utilisation                     56,057 um2, 64.6%     55,941 um2, 65.0%
@@ -70,8 +74,10 @@ typical-only Liberty.
 Checks not run
 --------------
 
-- The release run of 1.3 and the hand-off built on it. A trial hand-off of the same layout passed
-  its view check (4,488 arcs within 5 ps, the largest 4.47 ps).
+The derivative's hand-off, built on the release run's build (``make square-handoff``), passed its
+view check at SS and FF: 4,488 arcs within 5 ps, the largest difference 4.47 ps (``out_tready``
+hold at SS, pessimistic), and its LEF matches the layout.
+
 - DRC on the whole die. The deck ran on its default 116 of 576 windows.
 - LVS with device extraction, which the kit's missing deck rules out, and any check inside the
   SRAM macros, which have no layout in the kit.
