@@ -386,6 +386,7 @@ clean-flow:
 include eco/macro_gating.mk
 include eco/grade_1150.mk
 include eco/square.mk
+include eco/reset_fix.mk
 
 # RELEASED BUILDS
 # Release 1.0's ECO-stage database and release 1.1's repaired database must be
