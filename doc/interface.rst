@@ -53,7 +53,9 @@ The streams follow AXI4-Stream. A beat is transferred in a cycle in which both `
 - A cycle without a transmit beat stores a zero sample. A cycle without a receive beat gives no
   output beat.
 - Every receive beat gives exactly one output beat, in order, after a fixed latency, unless the
-  output FIFO is full (below).
+  output FIFO is full (below). The latency is 21 ``clk_smp`` cycles at every tap count, from the
+  edge that takes the receive beat to the first edge at which ``out_tvalid`` shows it, when no
+  earlier beat is waiting in the output FIFO.
 - ``out_tdata`` and ``out_tvalid`` hold until ``out_tready`` takes the beat. The output FIFO holds 8
   beats. A beat that finds it full is dropped, counted in ``OUT_DROPS`` and flagged in
   ``STATUS.DROP``. The FIFO empties only in receive gaps, so the block tolerates 8 cycles of
@@ -72,11 +74,14 @@ sampled while ``cfg_ack`` is high is not taken, so after ``cfg_ack`` the master 
 ``cfg_req`` or present its next access at once. An access therefore takes two cycles.
 
 - Addresses are byte addresses of 32-bit registers. An address that is not a multiple of 4 or not in
-  the map reads 0, and a write to it is acknowledged and ignored.
+  the map reads 0, and a write to it is acknowledged and ignored. It sends no bundle and leaves
+  ``BUSY`` as it is, and so does a write to a read-only register. Every write to ``STATUS`` sends
+  one.
 - Bits not listed read 0 and ignore writes.
 - A reset takes effect within three cycles of its own clock after its pin falls, because it passes
   a two-flop synchronizer and one register stage per unit. A request taken in those cycles
-  completes normally.
+  completes normally. A reset pin must be low across at least one rising edge of its own clock. A
+  shorter pulse may be missed.
 - During a ``clk_cfg`` reset no request is taken and ``cfg_ack`` is 0. A request held across the end
   of the reset is taken once the reset has passed its synchronizer.
 - Accesses complete during a ``clk_smp`` reset. Writes are held and sent when it ends. Reads of
@@ -111,7 +116,9 @@ Field effects
 ~~~~~~~~~~~~~
 
 - ``CTRL.CANCEL_EN`` selects the cancelled output. ``ADAPT_EN``, ``DLL_EN`` and ``FLL_EN`` enable
-  the tap update and the two loops. With a loop disabled its state holds.
+  the tap update and the two loops. With a loop disabled its state holds. During traffic the
+  sample at which a written field first acts is free within the receive latency. The restart and
+  the actions act as stated below.
 - ``CTRL.TAP_CLEAR`` written as 1 clears every tap once, when the bundle that carries it is taken.
   Writing 0 does nothing. Taps may be cleared during adaptation. The update in flight in that cycle
   is lost and later updates start from 0.
@@ -121,9 +128,15 @@ Field effects
 - ``STATUS``: writing 1 to bit 2 or 3 clears both sticky flags and ``OUT_DROPS`` in ``clk_smp``
   (the flag-clear action). After a ``clk_cfg`` reset ``STATUS`` reads ``SMP_RESET`` = 1 until the
   first snapshot arrives, ``BUSY`` = 1 until the reset values are taken, and ``N_TAPS``.
-- ``BUSY`` is 1 from a write until the bundle has been taken by ``clk_smp`` and a fresh snapshot has
-  reached ``clk_cfg``. A read after ``BUSY`` has fallen returns values that include the write.
-  ``BUSY`` is also 1 during the resend after a ``clk_smp`` reset.
+- ``BUSY`` is 1 from a write that sends a bundle until the bundle has been taken by ``clk_smp`` and
+  a fresh snapshot has reached ``clk_cfg``. At the rated clocks (``clk_smp`` 909 ps, ``clk_cfg``
+  8 ns) a read taken 28 ``clk_cfg`` cycles or more after the edge that takes the write returns
+  ``BUSY`` = 0, also when the write waited behind a bundle in flight, unless a later write or a
+  reset has set it again. A read after ``BUSY`` has fallen returns values that include the write.
+  A ``COARSE`` write shows in ``DELAY_EST`` and ``FREQ_EST`` once its restart has fired on a
+  receive beat. Once a snapshot has arrived after the last reset, the snapshot that a read returns
+  was captured at most 13 ``clk_cfg`` cycles before the edge that takes the read. ``BUSY`` is also
+  1 during the resend after a ``clk_smp`` reset.
 - ``DELAY_EST`` resets to the reset value of ``COARSE`` (1,024 samples), which the read side uses
   until the first restart.
 

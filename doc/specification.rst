@@ -186,7 +186,8 @@ For an updating error (``CTRL.FLL_EN``), with ``r = r[n]``:
 ``I`` and ``P`` carry 16 fraction bits below the frequency word, so that small steps add up
 instead of being floored away. The frequency word for index ``m`` is
 ``f[m] = (FREQ_INIT + ((I + P) >>> 16)) mod 2^24``, with ``I`` and ``P`` as they stood after index
-``m - L_F``. ``FREQ_EST`` reads ``(FREQ_INIT + (I >>> 16)) mod 2^24``. One step of
+``m - L_F``. For ``m < L_F`` after a restart, ``I`` and ``P`` count as 0, so ``f[m] = FREQ_INIT``.
+``FREQ_EST`` reads ``(FREQ_INIT + (I >>> 16)) mod 2^24``. One step of
 ``f`` is 1.1 GHz / 2^24, about 65.6 Hz.
 
 Adaptation delay
@@ -343,13 +344,20 @@ Control bundle
 ~~~~~~~~~~~~~~
 
 The control fields cross to ``clk_smp`` as one bundle by a four-phase level handshake (request,
-two-flop synchronizer, held data, acknowledge). A bundle is sent after every write and whenever
-``clk_smp`` asks for one. The actions (reload, tap clear, flag clear) are pending flags in
-``clk_cfg``. A flag is set by its write, or by a resend after a ``clk_smp`` reset for the reload,
-travels with the next bundle, and is cleared when that bundle is taken. ``clk_smp`` acts only on the
-flags, never on a changed value, so a repeated ``COARSE`` write restarts acquisition and a later
-write of another register does not. A write that arrives while a bundle is in flight is held in the
-registers and goes with the next bundle.
+two-flop synchronizer, held data, acknowledge). A bundle is sent after every write to a writable
+register or to ``STATUS``, and whenever ``clk_smp`` asks for one. The actions (reload, tap clear,
+flag clear) are pending flags in ``clk_cfg``. A flag is set by its write, or by a resend after a
+``clk_smp`` reset for the reload, travels with the next bundle, and is cleared when that bundle is
+taken. ``clk_smp`` acts only on the flags, never on a changed value, so a repeated ``COARSE`` write
+restarts acquisition and a later write of another register does not. A write that arrives while a
+bundle is in flight is held in the registers and goes with the next bundle.
+
+At the rated clocks a bundle handshake takes at most 8 ``clk_cfg`` cycles from one launch to the
+next. We count one late destination cycle for each synchronizer, for a change that just misses an
+edge. ``clk_smp`` raises the acknowledge at most 4 of its cycles (3.6 ns) after the request rises,
+so within the ``clk_cfg`` cycle of the launch. ``clk_cfg`` sees it at most 3 edges later and drops
+the request at the next edge, 4 cycles after the launch. The falling half takes the same 4 cycles,
+after which the next bundle can be launched.
 
 ``clk_smp`` reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,11 +366,11 @@ A ``clk_smp`` reset clears pointers, taps, loops, valid flags, the output FIFO, 
 flags. ``rx_tready`` and ``tx_tready`` are low and ``out_tvalid`` is low until it ends. Register
 accesses complete during it. The reset also sets a request level in ``clk_smp`` that stays set until
 a bundle that carries the reload flag is taken. It reaches ``clk_cfg`` through a synchronizer and
-starts the resend, so a reset shorter than a ``clk_cfg`` cycle is never missed. A bundle that was
-launched before ``clk_cfg`` saw the level carries no reload and leaves the level set, so the restart
-never runs on the reset value of ``COARSE`` by mistake. The same level, synchronized, is
-``STATUS.SMP_RESET``. Until the bundle arrives, ``clk_smp`` works with the reset values of the
-registers, which pass ``rx`` through.
+starts the resend, so ``clk_cfg`` never misses a reset that ``clk_smp`` has taken, however short. A
+bundle that was launched before ``clk_cfg`` saw the level carries no reload and leaves the level
+set, so the restart never runs on the reset value of ``COARSE`` by mistake. The same level,
+synchronized, is ``STATUS.SMP_RESET``. Until the bundle arrives, ``clk_smp`` works with the reset
+values of the registers, which pass ``rx`` through.
 
 ``clk_cfg`` reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +390,26 @@ Status snapshot
 Status crosses the other way into a ``clk_cfg`` shadow by a second four-phase handshake, repeated
 continuously. ``clk_smp`` captures the snapshot eight cycles after the request arrives, which
 covers the tap-select path. A read returns the last complete snapshot. ``STATUS.BUSY`` is 1 from a
-write until the bundle has been taken and a snapshot whose request was sent after that has reached
-the shadow, so a read after ``BUSY`` falls shows the new setting (for example ``TAP_VALUE`` for a new
-``TAP_SEL``, or ``DELAY_EST`` after a ``COARSE`` write).
+write that sends a bundle until that bundle has been taken and a snapshot whose request was sent
+after that has reached the shadow, so a read after ``BUSY`` falls shows the new setting (for example
+``TAP_VALUE`` for a new ``TAP_SEL``, or ``DELAY_EST`` after a ``COARSE`` write). A ``COARSE`` write
+shows in ``DELAY_EST`` and ``FREQ_EST`` once its restart has fired on a receive beat.
+
+Counted as for the bundle, a snapshot handshake takes at most 9 ``clk_cfg`` cycles. The request
+reaches ``clk_smp`` within 3 of its cycles and the capture follows 8 cycles later, 9 to 11
+``clk_smp`` cycles (8.2 to 10.0 ns) after the launch, so always within the second ``clk_cfg``
+cycle. The shadow takes the snapshot at most 3 edges and one register later, 5 cycles after the
+launch, and the falling half takes 4 more. With a write taken at ``clk_cfg`` edge 0, this gives the
+bounds that the interface specification states:
+
+- The write's bundle is launched at edge 2. Behind a bundle launched at edge 1, the last launch
+  that leaves it waiting, it is launched at edge 9 and seen taken 4 cycles later, at edge 13.
+- A snapshot request launched at that same edge does not count. The next one is launched by edge
+  22 and lands by edge 27, so a read taken at edge 28 returns ``BUSY`` = 0 (edge 21 when no bundle
+  was in flight).
+- A snapshot is captured more than 8.2 ns after its launch, and the next one lands at most 9 + 5 =
+  14 cycles after that launch. A read taken at that edge still returns the older one, which is then
+  less than 13 cycles old.
 
 Resets
 ------
