@@ -864,13 +864,13 @@ flops under the pins, with bits 4c to 4c+3 in column c. The port hops share thei
 neighbours' budgets of 455 ps, so they are the short ones, and the hop between the stages has a
 whole cycle.
 
-============  ===========================  ==========
-hop           from, to                     length
-============  ===========================  ==========
-in            ``pass_in`` to first stage   55.0 um
-middle        first to second stage        127.5 um
-out           second stage to ``pass_out`` 55.1 um
-============  ===========================  ==========
+============  ============================  ==========
+hop           from, to                      length
+============  ============================  ==========
+in            ``pass_in`` to first stage    55.0 um
+middle        first to second stage         127.5 um
+out           second stage to ``pass_out``  55.1 um
+============  ============================  ==========
 
 Power grid and clocks
 ~~~~~~~~~~~~~~~~~~~~~
