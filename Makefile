@@ -93,7 +93,9 @@ route: $(FLOW)/9_route.odb
 eco: $(FLOW)/10_eco.odb
 
 # The ECO stage is the last: every check, view and sign-off reads its files.
+# Release 1.4 adds a route repair stage after it.
 LAST := $(FLOW)/10_eco
+ROUTE_CHECK_STAGE ?= eco
 
 # The placed DEF comes with the placed database.
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
@@ -128,7 +130,7 @@ check-floorplan: $(FLOW)/7_place.def
 		--lib $(KIT)/lib/*_SS_*.lib* $(KIT)/lib/fakeram_256x64.lib
 
 route-check: $(LAST).def
-	$(PYTHON_EXE) scripts/route_check.py --def $< --reports $(FLOW)/reports --stage eco --pending signoff/pending
+	$(PYTHON_EXE) scripts/route_check.py --def $< --reports $(FLOW)/reports --stage $(ROUTE_CHECK_STAGE) --pending signoff/pending
 
 $(CHECKS)/netlist.v: $(LAST).def scripts/write_netlist.tcl
 	@mkdir -p $(@D)

@@ -12,7 +12,7 @@ FIX_PATCHES := eco/macro_gating.patch eco/reset_fix.patch
 FIX_BENCH_PATCHES := eco/reset_fix_tb.patch
 
 .PHONY: reset-fix reset-fix-copy reset-fix-synth reset-fix-place reset-fix-layout reset-fix-reports reset-fix-checks \
-	reset-fix-signoff reset-fix-ci reset-fix-handoff reset-fix-view-check
+	reset-fix-signoff reset-fix-route-check reset-fix-ci reset-fix-handoff reset-fix-view-check
 
 ifneq ($(FLOW),$(FIX))
 $(FIX)/stamps/%: FORCE
@@ -41,8 +41,8 @@ reset-fix-copy: $(FIX)/design.json
 # BUILD
 # A second make runs the released rules with this build folder, design file
 # and clock stage. The kit is the released build's.
-FIX_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(FIX) LAST=$(FIX)/10_eco CHECKS=$(FIX)/checks \
-	DESIGN=$(FIX)/design.json CTS_SCRIPT=$(FIX_CTS) SIGNOFF_CONFIG=$(FIX_CONFIG) \
+FIX_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(FIX) LAST=$(FIX)/11_drc CHECKS=$(FIX)/checks \
+	DESIGN=$(FIX)/design.json CTS_SCRIPT=$(FIX_CTS) SIGNOFF_CONFIG=$(FIX_CONFIG) ROUTE_CHECK_STAGE=drc \
 	HANDOFF=$(FIX)/handoff VIEW_CHECK=$(FIX)/checks/view_check
 
 reset-fix-synth: $(FIX)/design.json $(KIT)/kit.mk
@@ -60,7 +60,7 @@ reset-fix-layout: $(FIX)/design.json $(KIT)/kit.mk
 FIX_REPORTS := $(foreach corner,SS FF,$(FIX)/reports/gating_$(corner).txt)
 $(FIX)/reports/gating_%.txt: reset-fix-layout scripts/macro_gating_report.tcl
 	@mkdir -p $(FIX)/reports $(FIX)/logs
-	KIT_TCL=$(KIT)/kit.tcl REPORT_LAYOUT=$(FIX)/10_eco REPORT_CORNER=$* REPORT_OUT=$@ \
+	KIT_TCL=$(KIT)/kit.tcl REPORT_LAYOUT=$(FIX)/11_drc REPORT_CORNER=$* REPORT_OUT=$@ \
 		$(PLACE_AND_ROUTE) -threads 4 scripts/macro_gating_report.tcl > $(FIX)/logs/gating_$*.log 2>&1 \
 		|| { tail -20 $(FIX)/logs/gating_$*.log; exit 1; }
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -81,10 +81,12 @@ reset-fix-checks: reset-fix
 reset-fix-signoff: reset-fix
 	signoff run $(FIX_CONFIG) $(SIGNOFF_FLAGS)
 
-# CI runs the synthesis and layout through the ECO stage, the route check and
-# both proofs.
-reset-fix-ci: $(FIX)/design.json $(KIT)/kit.mk
+reset-fix-route-check: $(FIX)/design.json $(KIT)/kit.mk
 	$(FIX_MAKE) route-check
+
+# CI runs the synthesis and layout through the route repair stage, the route
+# check and both proofs.
+reset-fix-ci: reset-fix-route-check
 	$(FIX_MAKE) equivalence
 
 # HAND-OFF
@@ -93,4 +95,11 @@ reset-fix-handoff: reset-fix
 
 reset-fix-view-check:
 	$(FIX_MAKE) view-check
+endif
+
+# ROUTE REPAIR
+# The router left shorts after the ECO stage of this layout, so a stage of its
+# own routes their nets again. It is the last stage of this build only.
+ifeq ($(FLOW),$(FIX))
+$(eval $(call layout_stage,11_drc,$(FLOW)/10_eco.odb,flow/drc_repair.tcl,$(FUNC_SDC),$(FUNC_SDC),$(TREE_BUILT)))
 endif

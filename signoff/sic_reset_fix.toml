@@ -9,8 +9,8 @@ eco = "build/eco/macro_gating"
 # The fix's own synthesis of its RTL copy is the golden of its layout.
 [files]
 synth = "$fix/synth/sic.v"
-def = "$fix/10_eco.def"
-gds = "$fix/10_eco.gds"
+def = "$fix/11_drc.def"
+gds = "$fix/11_drc.gds"
 
 [[macro]]
 name = "fakeram_256x64"
