@@ -47,9 +47,9 @@ Streams
 The streams follow AXI4-Stream. A beat is transferred in a cycle in which both ``TVALID`` and
 ``TREADY`` are 1.
 
-- The block never stalls the receive or transmit stream. Both ready signals are 1 except while the
-  ``clk_smp`` logic is in reset, including the two synchronizer cycles after ``rst_smp_n`` rises.
-  A beat offered while the ready signal is 0 is not taken.
+- The block never stalls the receive or transmit stream. Both ready signals are 1 except around a
+  ``clk_smp`` reset, at the edges that section Resets gives. A beat offered while the ready signal
+  is 0 is not taken.
 - A cycle without a transmit beat stores a zero sample. A cycle without a receive beat gives no
   output beat.
 - Every receive beat gives exactly one output beat, in order, after a fixed latency, unless the
@@ -79,13 +79,43 @@ sampled while ``cfg_ack`` is high is not taken, so after ``cfg_ack`` the master 
   one.
 - Bits not listed read 0 and ignore writes.
 - A reset takes effect within three cycles of its own clock after its pin falls, because it passes
-  a two-flop synchronizer and one register stage per unit. A request taken in those cycles
-  completes normally. A reset pin must be low across at least one rising edge of its own clock. A
-  shorter pulse may be missed.
-- During a ``clk_cfg`` reset no request is taken and ``cfg_ack`` is 0. A request held across the end
-  of the reset is taken once the reset has passed its synchronizer.
+  a two-flop synchronizer and one register stage per unit. A reset pin must be low across at least
+  one rising edge of its own clock. A shorter pulse may be missed.
+- During a ``clk_cfg`` reset no request is taken and ``cfg_ack`` is 0. Section Resets gives the
+  edges.
 - Accesses complete during a ``clk_smp`` reset. Writes are held and sent when it ends. Reads of
   measurements return the last snapshot taken before the reset, and ``STATUS.SMP_RESET`` reads 1.
+
+Resets
+------
+
+Each reset pin passes a two-flop synchronizer in its own clock. Inside the block the reset then
+lasts at least four cycles of that clock, however short the pulse, so a pin low at one edge resets
+as much as a long pulse does. Below, E0 is the first rising edge of the reset's clock at which the
+pin is low, Ek the first at which it is high again (k is 1 or more), and M is the larger of k
+and 4.
+
+==============  ==================================================================================
+edges           at the ports
+==============  ==================================================================================
+E0              beats and requests are taken as usual
+E1              beats are taken, and a request sampled here gets no ``cfg_ack``
+E2 to E(M+1)    ``rx_tready`` and ``tx_tready`` 0 in a ``clk_smp`` reset, ``cfg_ack`` and
+                ``cfg_rdata`` 0 in a ``clk_cfg`` reset
+E(M+2)          both ready signals 1 again, except after a held beat (below)
+E(M+3)          the first request after a ``clk_cfg`` reset is taken, with ``cfg_ack`` in the
+                next cycle
+==============  ==================================================================================
+
+- Beats taken at E0 and E1 are in flight when the reset reaches the units and are lost with the
+  rest of the pipeline. After a pin low at E0 only (k = 1), the beats taken at E1 came after the
+  pin rose. They are held in the input registers through the reset, both ready signals are 0 at
+  E(M+2) as well, and they are the first beats after the reset. The receive beat gives an output
+  beat, and the transmit beat is sample 0 of the delay line.
+- ``out_tvalid`` is 0 from E2 of a ``clk_smp`` reset until a beat taken after it comes out.
+- A request sampled at E0 or earlier is acknowledged by E1, and the reset may undo its write. A
+  request first sampled at E1 or later and held is taken at E(M+3), so that its write acts after
+  the reset.
 
 Register map
 ------------
@@ -158,8 +188,10 @@ tap clear during adaptation                    taps go to 0 in the cycle the bun
                                                update of that cycle is lost
 read of status while ``clk_smp`` is in reset   answered at once from the shadow, with
                                                ``SMP_RESET`` = 1
-first access after a ``clk_cfg`` reset         taken once the reset has left its synchronizer,
-                                               answered normally
+first access after a ``clk_cfg`` reset         taken at E(M+3) (section Resets), answered
+                                               normally
+beat offered in the first cycle after a        taken, held through the reset and the first beat
+``clk_smp`` pin low at one edge only           after it
 first access after a ``clk_smp`` reset         answered normally; its write goes with the resend
                                                or the bundle after it
 ``out_tready`` low with the FIFO full          a new beat is dropped and counted; the head beat

@@ -363,8 +363,8 @@ after which the next bundle can be launched.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``clk_smp`` reset clears pointers, taps, loops, valid flags, the output FIFO, counters and sticky
-flags. ``rx_tready`` and ``tx_tready`` are low and ``out_tvalid`` is low until it ends. Register
-accesses complete during it. The reset also sets a request level in ``clk_smp`` that stays set until
+flags. The ready signals and ``out_tvalid`` are low at the edges that the interface
+specification gives (section Resets). Register accesses complete during it. The reset also sets a request level in ``clk_smp`` that stays set until
 a bundle that carries the reload flag is taken. It reaches ``clk_cfg`` through a synchronizer and
 starts the resend, so ``clk_cfg`` never misses a reset that ``clk_smp`` has taken, however short. A
 bundle that was launched before ``clk_cfg`` saw the level carries no reload and leaves the level
@@ -372,12 +372,22 @@ set, so the restart never runs on the reset value of ``COARSE`` by mistake. The 
 synchronized, is ``STATUS.SMP_RESET``. Until the bundle arrives, ``clk_smp`` works with the reset
 values of the registers, which pass ``rx`` through.
 
+The stream input registers have no reset. They take a beat while ready is 1, hold it while ready
+is 0, and are cleared once the synchronizer has seen the pin low at two edges in a row. After a pin
+low at one edge only, the beats taken at the next edge, which came after the pin rose, wait in them
+through the reset. Ready then stays low until the units have left the reset, and those beats enter
+the units as the first after it.
+
 ``clk_cfg`` reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``clk_cfg`` reset returns the registers to their reset values and sends them to ``clk_smp`` with
-the reload flag, so the block passes ``rx`` through until it is configured again. ``cfg_ack`` stays
-low during it, and a request is taken only after it ends.
+the reload flag, so the block passes ``rx`` through until it is configured again. ``cfg_ack`` and
+``cfg_rdata`` are held at 0 while the synchronized reset is 1, and a request is taken only after
+the register file's reset stage. A request taken at the edge at which the synchronized reset rises
+came after the pin rose if the pin was low at one edge only, and the reset undoes it. It gets no
+acknowledge, so the master keeps it and it is taken again after the reset. No bundle is launched in
+that cycle, so nothing of the undone request reaches ``clk_smp``.
 
 The acknowledge of a handshake is not reset. If ``clk_cfg`` resets while a bundle is in flight, the
 old request must fall and the acknowledge follow before the new request rises. This holds because
@@ -393,7 +403,9 @@ covers the tap-select path. A read returns the last complete snapshot. ``STATUS.
 write that sends a bundle until that bundle has been taken and a snapshot whose request was sent
 after that has reached the shadow, so a read after ``BUSY`` falls shows the new setting (for example
 ``TAP_VALUE`` for a new ``TAP_SEL``, or ``DELAY_EST`` after a ``COARSE`` write). A ``COARSE`` write
-shows in ``DELAY_EST`` and ``FREQ_EST`` once its restart has fired on a receive beat.
+shows in ``DELAY_EST`` and ``FREQ_EST`` once its restart has fired on a receive beat. A ``clk_cfg``
+reset sets the shadow's ``DELAY_EST`` to 0x400000, the reset value of ``COARSE`` in 1/4096 sample,
+and every other field to 0.
 
 Counted as for the bundle, a snapshot handshake takes at most 9 ``clk_cfg`` cycles. The request
 reaches ``clk_smp`` within 3 of its cycles and the capture follows 8 cycles later, 9 to 11
@@ -416,7 +428,10 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each is synchronized in its own domain by
 ``sic_reset_sync`` and acts synchronously after that, because the ASAP7 scan flops have no
-asynchronous reset. The synchronized reset is distributed through one register stage per unit.
+asynchronous reset. The synchronizer holds its output for at least four cycles from the one in
+which it rises, and a longer pulse ends as before. A pin low at one edge would otherwise reset each
+unit for one cycle, and an update registered in that cycle would land after the clear (a tap
+update on a cleared coefficient, for one). The synchronized reset is distributed through one register stage per unit.
 Datapath registers have no reset and are overwritten before they reach an output or a tap. The
 synchronized reset is ORed into every clock-gate enable, so a closed gate cannot keep a register out
 of reset.
@@ -455,7 +470,7 @@ module                 job
 ``sram_256x64``        macro wrapper
 ``sic_clock_gate``     ICG wrapper
 ``sic_sync``           two-flop synchronizer
-``sic_reset_sync``     reset synchronizer
+``sic_reset_sync``     reset synchronizer, four cycles at least
 =====================  =============================================================
 
 Size
