@@ -55,8 +55,9 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # CROSSINGS
 # The scan enable shuts the data input of every flop, so the functional
 # crossings carry nothing in this mode, but their data pins are still checked.
-# They keep the bounds of the functional mode, and no hold check, since the
-# two trees' latencies differ and the data input is not selected.
+# Each is bounded by one period of the shift clocks, 10 ns, as the functional
+# mode bounds it by one clk_smp period, and has no hold check, since the two
+# trees' latencies differ and the data input is not selected.
 set first_stages [get_pins -hierarchical *meta_stage*/D]
 set bundle_captures [get_pins -hierarchical u_cfg_sync.bundle_smp*/D]
 set snapshot_captures [get_pins -hierarchical u_cfg_sync.status_cfg*/D]

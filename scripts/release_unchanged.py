@@ -162,6 +162,34 @@ def named_sources(name, release, tracked):
     return sorted(named - documents), sorted(documents)
 
 
+# A constraint file whose commands are those of the release commit, with only
+# comment lines changed, constrains as it did. Sign-off reads comments only for
+# the reason beside each exception, so every command that had a comment right
+# above it must keep one.
+def constraint_commands(text):
+    lines = text.splitlines()
+    commands, commented = [], []
+    for number, line in enumerate(lines):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            if number and lines[number - 1].rstrip().endswith("\\"):
+                return None, None
+            continue
+        commands.append(stripped)
+        commented.append(number > 0 and lines[number - 1].strip().startswith("#"))
+    return commands, commented
+
+
+def comments_only(path, commit):
+    if not path.endswith(".sdc"):
+        return False
+    then_commands, then_commented = constraint_commands(git("show", f"{commit}:{path}"))
+    now_commands, now_commented = constraint_commands(Path(path).read_text())
+    if then_commands is None or now_commands is None or then_commands != now_commands:
+        return False
+    return all(now or not then for then, now in zip(then_commented, now_commented))
+
+
 def check_sources(name, release):
     git("rev-parse", "--verify", "--quiet", f"{release.commit}^{{commit}}")
     record = Path(f"runs/{release.run}.rst")
@@ -173,11 +201,13 @@ def check_sources(name, release):
     exact = {path for path in named if path in tracked}
     then = set(git("ls-tree", "-r", "--name-only", release.commit, "--", *named).split("\n")) - {""}
 
-    changed, added = [], []
+    changed, added, commented = [], [], []
     for line in git("diff", "--name-status", "--no-renames", release.commit, "--", *named).splitlines():
         status, path = line.split("\t", 1)
         if status == "A" and path not in exact:
             added.append(path)
+        elif status == "M" and comments_only(path, release.commit):
+            commented.append(path)
         else:
             changed.append(f"{status} {path}")
     for path in git("ls-files", "--others", "--exclude-standard", "--", *named).splitlines():
@@ -196,6 +226,9 @@ def check_sources(name, release):
                 print(f"              {line}")
             if len(lines) > 6:
                 print(f"              ({len(lines) - 6} more lines)")
+    for path in commented:
+        print(f"  COMMENTS    {path}: only comment lines differ, its commands and their comments' places are "
+              f"those of {release.commit}")
     groups = {}
     for path in added:
         folder = next(n for n in named if path.startswith(n + "/"))
@@ -218,6 +251,7 @@ def check_sources(name, release):
         return False
     print(f"released-unchanged: PASS release {release.number}: the {len(then)} files that {release.config} and its "
           f"design file name are unchanged since {release.commit}"
+          + (f", {len(commented)} of them in commands with changed comments" if commented else "")
           + (f"; {len(added)} files added in named folders" if added else ""))
     return True
 
