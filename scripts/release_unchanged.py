@@ -38,9 +38,11 @@ class Release:
 # so a sum is taken with those dates set: to the time at which the release run
 # wrote it where the run recorded its sum, else to zero. r14_release's times
 # were found by trying every second from commit 0925fc1 (22:49:14) to the
-# hand-off of 1.1 (23:08:53); the sum checks them on every run.
+# hand-off of 1.1 (23:08:53), and r22_release's from commit 4e700b5 (22:37:04)
+# to the hand-off of 1.3 (00:22:59); the sum checks them on every run.
 HANDOFF_1_0 = "runs/r14_release/handoff_1_0.MANIFEST"
 HANDOFF_1_1 = "runs/r14_release/handoff_1_1.MANIFEST"
+HANDOFF_1_3 = "runs/r22_release/handoff_1_3.MANIFEST"
 RELEASES = {
     "sic": Release(
         "1.0", "signoff/sic.toml", "b74daac", "r11_release", "build/checks/netlist.v",
@@ -57,6 +59,12 @@ RELEASES = {
         "1.2.1", "signoff/sic_1150.toml", "d9b1705", "r19_release",
         "build/grade_1150/checks/netlist.v", ("design.json", "eco/macro_gating.patch"),
         records={"build/grade_1150/10_eco.odb": ("runs/r19_release.rst", "ECO-stage database")}),
+    "sic_square": Release(
+        "1.3", "signoff/sic_square.toml", "4e700b5", "r22_release",
+        "build/square/checks/netlist.v", ("design.json", "eco/macro_gating.patch"),
+        records={"build/square/10_eco.odb": (HANDOFF_1_3, "layout"),
+                 "build/square/10_eco.gds": (HANDOFF_1_3, "sic.gds", "2026-12-21T22:52:20"),
+                 "build/square/checks/netlist.v": (HANDOFF_1_3, "sic.v")}),
 }
 
 # Keys whose strings name files, in a sign-off configuration and in a design
