@@ -217,7 +217,7 @@ view-check: $(LAST).def
 		--corners SS FF --threads 4 --sdc $(FUNC_SDC) --out $(VIEW_CHECK)
 
 # SIGN-OFF
-# From a clean build: the layouts of all four configurations, each with the
+# From a clean build: the layouts of all five configurations, each with the
 # routed netlist that the planted faults of the scan shift, four-state and Vt
 # checks read. make signoff then signs off whole the configurations of the
 # release being made, SIGNOFF_RELEASE_CONFIGS, and shows each earlier release
@@ -234,11 +234,11 @@ view-check: $(LAST).def
 # scan shift faults do not run in make signoff; the scan shift check itself
 # runs among the project's checks.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASE_CONFIGS ?= sic_square
-SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic
-SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_RELEASE_CONFIGS ?= sic_reset_fix
+SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic sic_reset_fix
 SIGNOFF_EARLIER_OUT ?= build/signoff/earlier
-SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS)
+SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS) reset-fix-checks
 
 # The derivative's layout with its routed netlist, and its checks. Its global
 # placement differs with the thread count (an input buffer landed on another
@@ -246,6 +246,10 @@ SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_
 SQUARE_THREADS ?= 8
 SIGNOFF_SQUARE_LAYOUT ?= square
 SIGNOFF_SQUARE_CHECKS ?= square-checks
+
+# The short-reset fix's layout, at the thread count of its first build, since
+# the derivative's showed that a layout can change with it.
+FIX_THREADS ?= 8
 
 # SIGNOFF_SIDE runs go side by side, each with SIGNOFF_JOBS jobs, and make
 # starts them in the order listed. The machine has 47 GB. Three whole runs
@@ -255,15 +259,19 @@ SIGNOFF_SQUARE_CHECKS ?= square-checks
 # each tree then at 9.4 to 16.4 GB. So make signoff runs the release's whole
 # run beside the earlier releases' lock and faults runs, one after another and
 # the longest first: no two whole runs meet, and the two trees should stay
-# under about 22 + 16.4 = 38.4 GB. signoff-all keeps the measured pair, release
-# 1.1 and the grade, first.
+# under about 22 + 16.4 = 38.4 GB. In r22_release the derivative's whole run
+# peaked at 20.8 GB and the earlier lock and faults runs at 5.3 to 9.1 GB. The
+# fix's whole run and the derivative's lock and faults run, which release 1.4
+# brings into make signoff, have not been measured. The fix is laid out at full
+# size like release 1.0 and the grade, so its tree is taken as up to 22 GB like
+# theirs. signoff-all keeps the measured pair, release 1.1 and the grade, first.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_JOBS ?= 5
 SIGNOFF_CONFIGS := $(sort $(SIGNOFF_ALL_CONFIGS) $(SIGNOFF_RELEASE_CONFIGS) $(SIGNOFF_EARLIER_CONFIGS))
 SIGNOFF_WHOLE := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 SIGNOFF_FAULTS := $(addprefix signoff-faults-,$(SIGNOFF_CONFIGS))
 .PHONY: signoff-all signoff-steps signoff-all-steps signoff-layouts signoff-released-layout signoff-grade-layout \
-	signoff-square-layout $(SIGNOFF_WHOLE) $(SIGNOFF_FAULTS)
+	signoff-square-layout signoff-reset-fix-layout $(SIGNOFF_WHOLE) $(SIGNOFF_FAULTS)
 
 # Both targets run under scripts/memory_log.py, which logs the machine's
 # memory in use, the target's process tree and each sign-off run's within it
@@ -297,10 +305,10 @@ signoff-all-steps:
 # The patched copy is synthesized first, since release 1.1 and the derivative
 # both read it.
 signoff-layouts:
-	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE)
+	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE) $(FIX)
 	$(MAKE) kit
 	$(MAKE) -o $(KIT)/kit.mk $(COPY)/synth/sic.v
-	$(MAKE) -j 3 signoff-released-layout signoff-grade-layout signoff-square-layout
+	$(MAKE) -j 4 signoff-released-layout signoff-grade-layout signoff-square-layout signoff-reset-fix-layout
 	$(MAKE) released-check released-sums
 
 signoff-released-layout:
@@ -313,6 +321,9 @@ signoff-grade-layout:
 
 signoff-square-layout:
 	$(MAKE) -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v -o $(ECO)/design.json THREADS=$(SQUARE_THREADS) $(SIGNOFF_SQUARE_LAYOUT)
+
+signoff-reset-fix-layout:
+	$(MAKE) -o $(KIT)/kit.mk THREADS=$(FIX_THREADS) reset-fix
 
 # A whole run, and an earlier release's lock and faults in a folder of their
 # own, since a run empties its folder first.
