@@ -335,41 +335,49 @@ $(SIGNOFF_FAULTS): signoff-faults-%:
 # CI
 # The function checks, the early sign-off run on the placed design, the rest
 # of the layout with its checks, the 1.15 GHz grade's layout with its checks,
-# and the derivative's layout with its early run and checks run side by side,
-# each on its own share of the cores: six for the function checks, one for the
-# early run, four for the released layout, two for the grade and two for the
-# derivative's layout with one more for its early run (design review DR-26).
-# Every job runs to its end, and a failure of any fails CI.
+# the derivative's layout with its early run and checks, and the short-reset
+# fix's layout with its checks run side by side, each on its own share of the
+# 15 cores: four for the function checks, one for the early run, four for the
+# released layout, two for the grade, one for the derivative's layout with one
+# more for its early run (design review DR-26), and two for the fix. Every job
+# runs to its end, and a failure of any fails CI.
 CI_EARLY_CORES ?= 1
 CI_LAYOUT_THREADS ?= 4
 CI_GRADE_THREADS ?= 2
-CI_SQUARE_THREADS ?= 2
-.PHONY: ci-function ci-early ci-layout ci-grade ci-square
+CI_SQUARE_THREADS ?= 1
+CI_FIX_THREADS ?= 2
+.PHONY: ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
 # The patched copy of the macro gating ECO is synthesized first, since the
-# function job, the layout job and the derivative read it; the grade's copy is
-# written first, since the function job reads its design file.
+# function job, the layout job and the derivative read it; the grade's and the
+# fix's copies are written first, since the function job reads their design
+# files.
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy
-	$(MAKE) --no-print-directory -j 5 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-		ci-function ci-early ci-layout ci-grade ci-square
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy reset-fix-copy
+	$(MAKE) --no-print-directory -j 6 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+		ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
-# The function checks of the three configurations run side by side, each on
+# The function checks of the four configurations run side by side, each on
 # CI_FUNCTION_JOBS cores: lock, design, bench, coverage and mutants. The grade
 # runs its own coverage and mutants at 870 ps on its own bench; release 1.1's
-# no longer stand for them (release 1.2.1).
-CI_FUNCTION_JOBS ?= 2
+# no longer stand for them (release 1.2.1). The fix runs its own on its own
+# bench. On one core each they should still end before the layout jobs, which
+# keep their cores.
+CI_FUNCTION_JOBS ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: ci-function-sic ci-function-macro-gating ci-function-grade
+.PHONY: ci-function-sic ci-function-macro-gating ci-function-grade ci-function-reset-fix
 ci-function:
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-sic ci-function-macro-gating ci-function-grade
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-function-sic ci-function-macro-gating ci-function-grade \
+		ci-function-reset-fix
 ci-function-sic:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function
 ci-function-macro-gating:
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_macro_gating
 ci-function-grade:
 	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_grade_1150
+ci-function-reset-fix:
+	signoff run $(FIX_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_reset_fix
 
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
@@ -390,6 +398,10 @@ ci-grade:
 # proof are release 1.1's, whose design file and netlist it takes.
 ci-square:
 	$(MAKE) SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
+
+# The fix's synthesis and layout, its route check and its two proofs.
+ci-reset-fix:
+	$(MAKE) THREADS=$(CI_FIX_THREADS) reset-fix-ci
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
