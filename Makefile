@@ -219,7 +219,7 @@ view-check: $(LAST).def
 		--corners SS FF --threads 4 --sdc $(FUNC_SDC) --out $(VIEW_CHECK)
 
 # SIGN-OFF
-# From a clean build: the layouts of all four configurations, each with the
+# From a clean build: the layouts of all five configurations, each with the
 # routed netlist that the planted faults of the scan shift, four-state and Vt
 # checks read. make signoff then signs off whole the configurations of the
 # release being made, SIGNOFF_RELEASE_CONFIGS, and shows each earlier release
@@ -236,11 +236,11 @@ view-check: $(LAST).def
 # scan shift faults do not run in make signoff; the scan shift check itself
 # runs among the project's checks.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASE_CONFIGS ?= sic_square
-SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic
-SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_RELEASE_CONFIGS ?= sic_reset_fix
+SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic sic_reset_fix
 SIGNOFF_EARLIER_OUT ?= build/signoff/earlier
-SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS)
+SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS) reset-fix-checks
 
 # The derivative's layout with its routed netlist, and its checks. Its global
 # placement differs with the thread count (an input buffer landed on another
@@ -248,6 +248,10 @@ SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_
 SQUARE_THREADS ?= 8
 SIGNOFF_SQUARE_LAYOUT ?= square
 SIGNOFF_SQUARE_CHECKS ?= square-checks
+
+# The short-reset fix's layout, at the thread count of its first build, since
+# the derivative's showed that a layout can change with it.
+FIX_THREADS ?= 8
 
 # SIGNOFF_SIDE runs go side by side, each with SIGNOFF_JOBS jobs, and make
 # starts them in the order listed. The machine has 47 GB. Three whole runs
@@ -257,15 +261,19 @@ SIGNOFF_SQUARE_CHECKS ?= square-checks
 # each tree then at 9.4 to 16.4 GB. So make signoff runs the release's whole
 # run beside the earlier releases' lock and faults runs, one after another and
 # the longest first: no two whole runs meet, and the two trees should stay
-# under about 22 + 16.4 = 38.4 GB. signoff-all keeps the measured pair, release
-# 1.1 and the grade, first.
+# under about 22 + 16.4 = 38.4 GB. In r22_release the derivative's whole run
+# peaked at 20.8 GB and the earlier lock and faults runs at 5.3 to 9.1 GB. The
+# fix's whole run and the derivative's lock and faults run, which release 1.4
+# brings into make signoff, have not been measured. The fix is laid out at full
+# size like release 1.0 and the grade, so its tree is taken as up to 22 GB like
+# theirs. signoff-all keeps the measured pair, release 1.1 and the grade, first.
 SIGNOFF_SIDE ?= 2
 SIGNOFF_JOBS ?= 5
 SIGNOFF_CONFIGS := $(sort $(SIGNOFF_ALL_CONFIGS) $(SIGNOFF_RELEASE_CONFIGS) $(SIGNOFF_EARLIER_CONFIGS))
 SIGNOFF_WHOLE := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 SIGNOFF_FAULTS := $(addprefix signoff-faults-,$(SIGNOFF_CONFIGS))
 .PHONY: signoff-all signoff-steps signoff-all-steps signoff-layouts signoff-released-layout signoff-grade-layout \
-	signoff-square-layout $(SIGNOFF_WHOLE) $(SIGNOFF_FAULTS)
+	signoff-square-layout signoff-reset-fix-layout $(SIGNOFF_WHOLE) $(SIGNOFF_FAULTS)
 
 # Both targets run under scripts/memory_log.py, which logs the machine's
 # memory in use, the target's process tree and each sign-off run's within it
@@ -299,10 +307,10 @@ signoff-all-steps:
 # The patched copy is synthesized first, since release 1.1 and the derivative
 # both read it.
 signoff-layouts:
-	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE)
+	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE) $(FIX)
 	$(MAKE) kit
 	$(MAKE) -o $(KIT)/kit.mk $(COPY)/synth/sic.v
-	$(MAKE) -j 3 signoff-released-layout signoff-grade-layout signoff-square-layout
+	$(MAKE) -j 4 signoff-released-layout signoff-grade-layout signoff-square-layout signoff-reset-fix-layout
 	$(MAKE) released-check released-sums
 
 signoff-released-layout:
@@ -316,6 +324,9 @@ signoff-grade-layout:
 signoff-square-layout:
 	$(MAKE) -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v -o $(ECO)/design.json THREADS=$(SQUARE_THREADS) $(SIGNOFF_SQUARE_LAYOUT)
 
+signoff-reset-fix-layout:
+	$(MAKE) -o $(KIT)/kit.mk THREADS=$(FIX_THREADS) reset-fix
+
 # A whole run, and an earlier release's lock and faults in a folder of their
 # own, since a run empties its folder first.
 $(SIGNOFF_WHOLE): signoff-whole-%:
@@ -326,41 +337,49 @@ $(SIGNOFF_FAULTS): signoff-faults-%:
 # CI
 # The function checks, the early sign-off run on the placed design, the rest
 # of the layout with its checks, the 1.15 GHz grade's layout with its checks,
-# and the derivative's layout with its early run and checks run side by side,
-# each on its own share of the cores: six for the function checks, one for the
-# early run, four for the released layout, two for the grade and two for the
-# derivative's layout with one more for its early run (design review DR-26).
-# Every job runs to its end, and a failure of any fails CI.
+# the derivative's layout with its early run and checks, and the short-reset
+# fix's layout with its checks run side by side, each on its own share of the
+# 15 cores: four for the function checks, one for the early run, four for the
+# released layout, two for the grade, one for the derivative's layout with one
+# more for its early run (design review DR-26), and two for the fix. Every job
+# runs to its end, and a failure of any fails CI.
 CI_EARLY_CORES ?= 1
 CI_LAYOUT_THREADS ?= 4
 CI_GRADE_THREADS ?= 2
-CI_SQUARE_THREADS ?= 2
-.PHONY: ci-function ci-early ci-layout ci-grade ci-square
+CI_SQUARE_THREADS ?= 1
+CI_FIX_THREADS ?= 2
+.PHONY: ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
 # The patched copy of the macro gating ECO is synthesized first, since the
-# function job, the layout job and the derivative read it; the grade's copy is
-# written first, since the function job reads its design file.
+# function job, the layout job and the derivative read it; the grade's and the
+# fix's copies are written first, since the function job reads their design
+# files.
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy
-	$(MAKE) --no-print-directory -j 5 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-		ci-function ci-early ci-layout ci-grade ci-square
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy reset-fix-copy
+	$(MAKE) --no-print-directory -j 6 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+		ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
-# The function checks of the three configurations run side by side, each on
+# The function checks of the four configurations run side by side, each on
 # CI_FUNCTION_JOBS cores: lock, design, bench, coverage and mutants. The grade
 # runs its own coverage and mutants at 870 ps on its own bench; release 1.1's
-# no longer stand for them (release 1.2.1).
-CI_FUNCTION_JOBS ?= 2
+# no longer stand for them (release 1.2.1). The fix runs its own on its own
+# bench. On one core each they should still end before the layout jobs, which
+# keep their cores.
+CI_FUNCTION_JOBS ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: ci-function-sic ci-function-macro-gating ci-function-grade
+.PHONY: ci-function-sic ci-function-macro-gating ci-function-grade ci-function-reset-fix
 ci-function:
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-sic ci-function-macro-gating ci-function-grade
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-function-sic ci-function-macro-gating ci-function-grade \
+		ci-function-reset-fix
 ci-function-sic:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function
 ci-function-macro-gating:
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_macro_gating
 ci-function-grade:
 	signoff run $(GRADE_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_grade_1150
+ci-function-reset-fix:
+	signoff run $(FIX_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_reset_fix
 
 ci-early: $(FLOW)/7_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_CORES) --early $< --out $(CI)/early
@@ -381,6 +400,10 @@ ci-grade:
 # proof are release 1.1's, whose design file and netlist it takes.
 ci-square:
 	$(MAKE) SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
+
+# The fix's synthesis and layout, its route check and its two proofs.
+ci-reset-fix:
+	$(MAKE) THREADS=$(CI_FIX_THREADS) reset-fix-ci
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
