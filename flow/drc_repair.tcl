@@ -57,8 +57,8 @@ proc reports {stage} {
 }
 
 # ROUTE REPAIR
-# Detailed routing can leave a few shorts where pass-through stages and macro
-# pins crowd a channel. The nets in each short lose their wires and are routed
+# Detailed routing can leave a few shorts where the pass-through stages crowd
+# a channel. The nets in each short lose their wires and are routed
 # again, with every other wire held, until the report is empty.
 proc nets_in_violation {report} {
     set nets {}
