@@ -292,6 +292,19 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 0 violations
      - 12,331 um² of cells (128.8 um² of spares), 65.0%
      - 83,008 (1,022 spares)
+   * - r23_reset_fix
+     - ae1afb3, layout by the flow of 77ddf2c
+     - 13
+     - release 1.4 laid out anew with a route repair stage, then two whole sign-off runs with
+       --record: the first failed gatesim on a bank read count of the bench, the second SIGNOFF
+       PASS (30 checks, faults 4 of 4) and wrote the record
+     - +28.3 ps
+     - 0
+     - +12.8 ps
+     - not reported
+     - 2 router violations after the ECO stage, 0 after the repair; deck passed
+     - 12,215 um² of cells, 64.8%
+     - 81,415
 
 The records are:
 
@@ -341,6 +354,8 @@ The records are:
 - r22_release, the release run of release 1.3: the derivative signed off under the release bars and
   the earlier releases shown unchanged in one make signoff on a clean clone beside the lock, with
   its memory, length and exit status, and the derivative's hand-off built on it.
+- r23_reset_fix, release 1.4's new layout with the route repair stage that cleared its two shorts,
+  and its first whole sign-off runs, of which the second passed and wrote its record.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.

@@ -50,6 +50,23 @@ sic_macro_gating,setup_slack_ns,0.021292
 sic_macro_gating,synth_cells,70358
 sic_macro_gating,timed_endpoints,51006
 sic_macro_gating,wire_length_um,853686
+sic_reset_fix,bench_cycles,46120
+sic_reset_fix,bench_samples_per_cycle,1
+sic_reset_fix,bench_window_end_ns,36684.1
+sic_reset_fix,bench_window_start_ns,3261
+sic_reset_fix,cell_area_um2,12215
+sic_reset_fix,core_area_um2,53881.1
+sic_reset_fix,die_area_um2,56057.2
+sic_reset_fix,excepted_endpoints,1100
+sic_reset_fix,exceptions,20
+sic_reset_fix,hold_slack_ns,0.012771
+sic_reset_fix,max_delays_ns,10.909
+sic_reset_fix,period_ns,0.909
+sic_reset_fix,power_mw,101.833
+sic_reset_fix,setup_slack_ns,0.028251
+sic_reset_fix,synth_cells,69022
+sic_reset_fix,timed_endpoints,51052
+sic_reset_fix,wire_length_um,870750
 sic_square,bench_cycles,46120
 sic_square,bench_samples_per_cycle,1
 sic_square,bench_window_end_ns,36684.1
