@@ -397,3 +397,70 @@ tools that had not run; what the runs showed is given with each.
        golden, so CI runs only its route proof besides its layout, early run, route, floorplan
        and spare checks. The cores are split again with the derivative's share stated.
      - A timed ``.ci/run`` from a clean clone with an empty HOME (README, Building and testing)
+
+Release 1.4 cases
+-----------------
+
+Release 1.4 mends the behaviour of releases 1.0 to 1.3 under reset pulses that cover one or two
+edges of their clock (Silverweed-SIC specification, section Release 1.4). The four cases below are
+those failures, each worked through the RTL to its cause, with the choice that the fix had to make.
+No separate review of the fix was held. In the cases, E0 is the first rising edge of the reset's
+clock at which its pin is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - ``rst_cfg_n`` low at E0 only, with ``COARSE`` at 1,024. A write of 265 to ``COARSE``, sampled
+       first at E1 or E2, is taken and acknowledged while the reset is still in the synchronizer,
+       and the register file's reset stage then clears it at E3: ``COARSE`` reads 0x400. With two
+       low edges a write held across the rise is lost the same way. Reads polled after the rise
+       answer from before the reset (``BUSY`` 0), and the next ``DELAY_EST`` read returns 0.
+     - high
+     - The synchronized reset lasts four cycles at least, and a request is taken only when neither
+       it nor the register file's reset stage is 1. A request taken at the edge at which the
+       synchronized reset rises cannot be refused, since only the synchronizer's first stage knows
+       of the pin then, so ``cfg_ack`` and ``cfg_rdata`` are held at 0 while the synchronized reset
+       is 1 and no bundle leaves in that cycle. The master keeps the request, and it is taken again
+       at E(M+3).
+     - ``test=reset_cfg`` and ``test=registers`` of the fix's bench (one- and two-edge pulses, writes
+       presented after and across the rise, ``STATUS`` polled from the rise); the planted fault
+       ``reset_fix_ack_shown``
+   * - DR-28
+     - ``rst_smp_n`` low at E0 only, ``CTRL`` 0. A receive beat offered at E1, the first edge after
+       the pin rose, is taken, since the ready signals fall only at E2, and the receive alignment
+       stages are cleared at E3: no output beat follows. ``tx_tready`` is 1 at E1 as well.
+     - high
+     - Ready cannot fall at E1 without the synchronizer's first stage, which may feed nothing but
+       its second stage (sign-off's crossing rule, and the stage may be metastable). So the input
+       registers take a beat only while ready is 1, hold it while ready is 0, and are cleared only
+       once the pin has been seen low at two edges in a row. The beats of E1 after a one-edge pulse
+       wait there through the reset, ready stays 0 one edge longer, and they are the first beats
+       after the reset.
+     - ``test=reset_smp`` of the fix's bench (a beat offered from the first cycle after one- and
+       two-edge pulses, ready checked at every edge); the planted fault ``reset_fix_no_hold``
+   * - DR-29
+     - ``rst_smp_n`` low at one edge while the taps adapt (``CTRL`` 0xF, ``STEP`` 11, a beat every
+       cycle). ``sic_fir`` clears the coefficients for one cycle, while the update registered at
+       that edge (``term_valid`` has no reset, and ``sic_error``'s fan-out register enters reset one
+       edge later) lands on the next and is added to the cleared value. Every tap reads nonzero
+       afterwards, as large as a trained one, and stays in the replica.
+     - high
+     - ``sic_reset_sync`` holds its output for at least four cycles from the one in which it rises,
+       so every unit sees a reset at least as long as a four-edge pulse gives, and the update in
+       flight lands while the clear still holds. A longer pulse ends as before, so the released
+       bench's ready timing is unchanged.
+     - ``test=reset_smp`` of the fix's bench (every ``TAP_VALUE`` and the measurements after a
+       one-edge pulse in mid-adaptation); the planted fault ``reset_fix_no_stretch``
+   * - DR-30
+     - A read of ``DELAY_EST`` in the first cycle after a ``clk_cfg`` reset of 2 to 7 cycles
+       returns 0 until the first snapshot lands, against its stated reset value 0x400000.
+     - medium
+     - The shadow resets ``DELAY_EST`` to 0x400000, ``COARSE``'s reset value in 1/4096 sample.
+     - ``test=registers`` of the fix's bench; the planted fault ``reset_fix_shadow_zero``

@@ -529,3 +529,26 @@ clone, ``make square-handoff``); its manifest is kept in ``runs/r22_release``. I
 the LEF matched the layout and 4,488 arcs lay within 5 ps, the largest difference 4.47 ps
 (``out_tready`` hold at SS, pessimistic). The release run rebuilt the layout of
 ``r21_square_record`` byte for byte, so the figures above are also the release's.
+
+Release 1.4: short resets
+-------------------------
+
+Release 1.4 takes release 1.1's place in the first chip (Silverweed-SIC specification, section
+Release 1.4). Its outline, pins, pin order, supply pins and port budgets are release 1.1's. Only
+the behaviour around a reset differs (interface specification, section Resets).
+
+- A reset pin must be low across at least one rising edge of its own clock. Inside the block every
+  reset then lasts at least four cycles of that clock.
+- After a ``clk_smp`` pin low at one edge only, a beat offered in the first cycle after the pin
+  rose is taken and is the first beat after the reset. Both ready signals then stay 0 up to the
+  sixth edge after the first low one.
+- A register request presented after a ``clk_cfg`` reset pulse, or held across its rise, is
+  acknowledged only once the reset has passed, at the earliest in the cycle after the seventh edge
+  after the first low one. ``cfg_ack`` and ``cfg_rdata`` are 0 until then.
+- ``cfg_ack`` and ``cfg_rdata`` now leave their registers through one AND gate each, and the ready
+  signals through a few gates from registers, within the released output budgets (run
+  ``r23_reset_fix``, setup +28.3 ps at SS over every path).
+
+The layout is new, so its clock arrivals and port slacks differ from release 1.1's. Its hand-off
+set (``make reset-fix-handoff``) has not been written, and its views have not been checked against
+the block.

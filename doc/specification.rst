@@ -940,3 +940,44 @@ database). The floorplan check, the scan shift simulation and the route proof pa
 listed spares, and fail if a listed spare drives a load, has an input other than its clock off its
 module's tie net, or sits on a chain. An instance named ``spare_*`` that is not listed is checked
 as any other cell. Spares are counted apart from the design's cells in every figure.
+
+Release 1.4: short resets
+-------------------------
+
+Release 1.4 is release 1.1's function with resets that act in full however few edges of their
+clock the pin is low for. Its RTL is the released RTL with release 1.1's macro gating patch and the
+fix's patch, and its bench is the released bench with the fix's tests added in the runs
+``test=reset_smp``, ``reset_cfg`` and ``registers``. Ports, registers, clocks, port budgets and
+constraints are release 1.1's, and normal operation is unchanged. Around a reset the ports behave
+as the interface specification states in its section Resets.
+
+=====================  ===================================================================
+unit                   change
+=====================  ===================================================================
+``sic_reset_sync``     output held for at least four cycles from the one in which it rises
+                       (section Resets), and a flag for a pin seen low at two edges in a row
+``sic``                stream input registers that take a beat only while ready is 1 and
+                       hold it through a reset that follows a one-edge pulse, with ready
+                       held one edge longer (section ``clk_smp`` reset alone)
+``sic_regs``           ``cfg_ack`` and ``cfg_rdata`` held at 0 while the synchronized reset
+                       is 1, and no request taken then (section ``clk_cfg`` reset alone)
+``sic_cfg_sync``       no bundle launched in the first cycle of a ``clk_cfg`` reset, and
+                       the shadow's ``DELAY_EST`` reset to 0x400000 (section Status snapshot)
+=====================  ===================================================================
+
+Releases 1.0 to 1.3 lack these changes. There a pin low at one edge resets each unit for one
+cycle, a beat or a request taken in the first cycle after such a pulse is lost or undone, a
+request held across a two-edge pulse is undone, and ``DELAY_EST`` reads 0 after a ``clk_cfg``
+reset until the first snapshot.
+
+Ready could not fall at the first edge after a one-edge pulse. Only the synchronizer's first stage
+knows of the pin then, and it may feed nothing but the second stage, so the beats of that edge are
+taken and kept instead. A request taken at that edge is likewise repeated rather than refused,
+because the master holds it until it sees ``cfg_ack``.
+
+Release 1.4 is laid out anew from its own synthesis at 909 ps with the released stages on release
+1.1's outline, pins and floorplan, and with the grade's clock stage, which keeps each macro on its
+ICGx4 gate (section Release 1.2). After the ECO stage the router's report held two shorts on M4
+among the first pass-through stage's flops in the lower channel (x 117.6 um, y 52 to 55 um). A route repair stage (``flow/drc_repair.tcl``) takes the nets of every short,
+destroys their wires and routes them again with all other wires held, and extracts and reports as
+the ECO stage does. It is the last stage of release 1.4's build only.
