@@ -550,5 +550,8 @@ the behaviour around a reset differs (interface specification, section Resets).
   ``r23_reset_fix``, setup +28.3 ps at SS over every path).
 
 The layout is new, so its clock arrivals and port slacks differ from release 1.1's. Its hand-off
-set (``make reset-fix-handoff``) has not been written, and its views have not been checked against
-the block.
+set (``make reset-fix-handoff``) was written on the build of ``r23_reset_fix``, with its manifest in
+``runs/r23_reset_fix``. The views miss the block by 5.05 to 6.27 ps on 8 arcs of the stream ports,
+beyond the view check's 5 ps: ``rx_tvalid`` setup and hold at SS and FF, and ``rx_tready`` and
+``tx_tready`` minimum clock to output at SS. The ``rx_tvalid`` hold arcs are optimistic by 5.05 ps
+at SS and 5.35 ps at FF, so the top should keep that much more hold margin on ``rx_tvalid``.

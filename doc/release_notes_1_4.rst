@@ -74,9 +74,14 @@ the period (45.5 ps), above the 30 ps that it also names.
 Checks not run
 --------------
 
+Release 1.4's hand-off set was written on the build of ``r23_reset_fix`` (``make
+reset-fix-handoff``, manifest in ``runs/r23_reset_fix``). Its LEF matches the layout, but its view
+check fails on 8 arcs of the stream ports by 5.05 to 6.27 ps, beyond the check's 5 ps:
+``rx_tvalid`` setup and hold at SS and FF, and ``rx_tready`` and ``tx_tready`` minimum clock to
+output at SS. The two ``rx_tvalid`` hold arcs are optimistic for the top. The views are handed off
+with that difference stated.
+
 - The release run of 1.4 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout).
-- Release 1.4's hand-off set and its view check (``make reset-fix-handoff`` and ``make
-  reset-fix-view-check``).
 - DRC on the whole die. The deck ran on its default windows.
 - LVS with device extraction, which the kit's missing deck rules out, and any check inside the
   SRAM macros, which have no layout in the kit.

@@ -103,9 +103,18 @@ giving no output beat, ``cfg_ack`` seen at E2 instead of E8 and ``COARSE`` not w
 on the build (``make reset-fix-checks``): scan shift of 16 chains, four-state on the RTL and both
 netlists, the Vt report (0 SLVT), both equivalence proofs, the floorplan check and the route check.
 
+Hand-off
+--------
+
+``make reset-fix-handoff`` wrote the hand-off set on this build at commit 7616b68 (manifest in
+``runs/r23_reset_fix``), and ``make reset-fix-view-check`` timed its views against the block. The
+LEF matched the layout, but 8 arcs of the stream ports missed the 5 ps tolerance, by 5.05 to 6.27
+ps (``view_check.txt``). They are the ports whose logic the fix changed: ``rx_tvalid`` now reaches
+the input register through the hold mux, and both ready signals leave through gates. The two
+``rx_tvalid`` hold arcs are optimistic. This was not mended.
+
 Not run here
 ------------
 
-- The hand-off set of release 1.4 and its view check.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which would
   also show releases 1.0 to 1.3 unchanged.
