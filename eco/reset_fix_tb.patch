@@ -8,18 +8,8 @@
    int bank_stretches = 0;
    longint bank_widest_spread = 0;
  
-@@ -374,8 +375,8 @@
-   int smp_low_run = 0;
-   int smp_since_release = 1000;
-   bit smp_was_low = 1'b0;
--  int first_ready_cycle = 0;
-   bit offer_at_release = 1'b0;
-+  bit rx_narrow = 1'b0;              // random receive samples of 11 bits
-   bit latency_fixed_check = 1'b0;
-   int latency_reference = -1;
-   int latency_min = 1000;
-@@ -468,6 +469,71 @@
-     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+@@ -335,6 +336,71 @@
+     bank_first_beat = 0;
    endfunction
  
 +  // RESET EDGES
@@ -28,7 +18,7 @@
 +  int smp_edge = 0;
 +  int smp_low_edges = 0;
 +  bit smp_in_pulse = 1'b0;
-+  bit smp_beat_at_e1 = 1'b0;
++  bit smp_beat_at_e1 = 1'b0;         // a beat taken at E1 on either stream
 +  int cfg_edge = 0;
 +  int cfg_low_edges = 0;
 +  bit cfg_in_pulse = 1'b0;
@@ -69,7 +59,7 @@
 +    if (smp_in_pulse) begin
 +      expected = 1'b0;
 +    end else begin
-+      if (rst_smp_n !== 1'b1) return;
++      if (rst_smp_n !== 1'b1) return;   // the next reset has begun
 +      span = reset_span(smp_low_edges);
 +      expected = edge_index > span + 1 && !(edge_index == span + 2 && smp_low_edges == 1 && smp_beat_at_e1);
 +    end
@@ -87,12 +77,25 @@
 +                     cfg_in_pulse ? "still low" : $sformatf("low at %0d edges", cfg_low_edges)));
 +  endfunction
 +
-   always @(negedge clk_smp) begin
-     bit ready;
-     bit accepted;
-@@ -488,29 +554,23 @@
-         pending.delete();
-         rx_power_model = '0;
+   // CYCLE ENGINE
+   // Every clk_smp input is driven, and every output sampled, at the falling edge. The values seen there
+   // are the ones that the next rising edge takes.
+@@ -374,8 +440,8 @@
+   int smp_low_run = 0;
+   int smp_since_release = 1000;
+   bit smp_was_low = 1'b0;
+-  int first_ready_cycle = 0;
+   bit offer_at_release = 1'b0;
++  bit rx_narrow = 1'b0;              // random receive samples of 11 bits
+   bit latency_fixed_check = 1'b0;
+   int latency_reference = -1;
+   int latency_min = 1000;
+@@ -485,32 +551,33 @@
+       if (smp_low_run >= 3) checks_armed = 1'b1;
+     end else begin
+       if (smp_was_low) begin
+-        pending.delete();
+-        rx_power_model = '0;
          smp_was_low = 1'b0;
 -        first_ready_cycle = 0;
          if (bank_stretch_open) check_bank_reads(bank_stretch_end);
@@ -106,6 +109,15 @@
 +    // A pin low at fewer than four edges reaches the units only after it has risen, so the reads
 +    // under way until then are none of the new stretch's.
 +    if (bank_stretch_open && smp_cycle == bank_recount_cycle) bank_reads_start = fakeram_256x64_reads::count;
++
++    // Beats taken at E0 and E1 are lost with the pipeline, except that after a pin low at E0 only the
++    // block holds those of E1 through the reset
++    if (smp_edge == 1) begin
++      if (smp_in_pulse) pending.delete();
++      else while (pending.size() != 0 && pending[0].cycle != 32'(smp_cycle - 1)) void'(pending.pop_front());
++      rx_power_model = '0;
++      foreach (pending[i]) rx_power_model = power_step(rx_power_model, pending[i].rx);
++    end
 +
      // A reset acts within three cycles of its pin, so the fourth falling edge is the first one checked.
      if (checks_armed && smp_low_run >= 4 && (rx_tready !== 1'b0 || tx_tready !== 1'b0 || out_tvalid !== 1'b0))
@@ -127,7 +139,7 @@
  
      // RECEIVER
      case (ready_mode)
-@@ -534,6 +594,7 @@
+@@ -534,6 +601,7 @@
      tx_tvalid = 1'b0;
      rx_tdata = 24'($urandom);
      tx_tdata = 16'($urandom);
@@ -135,7 +147,7 @@
      case (source)
        SOURCE_CASE: begin
          line = stim_mem[stim_line];
-@@ -561,6 +622,7 @@
+@@ -561,6 +629,7 @@
      endcase
  
      accepted = rx_tvalid && rx_tready === 1'b1;
@@ -143,7 +155,7 @@
      if (rx_tvalid && rx_tready !== 1'b1) begin
        if (source == SOURCE_CASE && rst_smp_n === 1'b1 && smp_since_release > 8)
          fail($sformatf("case beat at line %0d refused with rx_tready %b", stim_line, rx_tready));
-@@ -636,6 +698,7 @@
+@@ -636,6 +705,7 @@
        cfg_since_release++;
      end
      if (cfg_armed && cfg_low_run >= 4 && cfg_ack !== 1'b0) fail("cfg_ack high during the clk_cfg reset");
@@ -151,7 +163,7 @@
    end
  
    // A request is presented at a falling edge. Its acknowledge shows at the next falling edge, or one
-@@ -744,6 +807,252 @@
+@@ -744,6 +814,250 @@
      rst_smp_n = 1'b1;
    endtask
  
@@ -215,12 +227,10 @@
 +      end
 +      source = SOURCE_IDLE;
 +      if (random_beats_left > 0) fail($sformatf("receive beat not taken in 20 cycles after a clk_smp reset low at %0d edges", edges));
-+      random_beats_left = 0;
 +      smp_cycles(60);
 +      if (beats_out != beats_before + 1)
 +        fail($sformatf("%0d output beats for the receive beat taken after a clk_smp reset low at %0d edges, one expected",
 +                       beats_out - beats_before, edges));
-+      pending.delete();
 +      wait_idle($sformatf("clk_smp reset low at %0d edges", edges));
 +    end
 +  endtask
@@ -280,11 +290,11 @@
 +    cfg_write(ADDR_CTRL, 32'h0);
 +    for (int edges = 1; edges <= 2; edges++) begin
 +      what = $sformatf("clk_cfg reset low at %0d edges", edges);
-+      for (int early = 0; early <= 1; early++) begin
++      for (int before_rise = 0; before_rise <= 1; before_rise++) begin
 +        cfg_write(ADDR_COARSE, 32'd1024);
 +        wait_idle("COARSE before a short clk_cfg reset");
 +        cfg_pulse_start(edges);
-+        if (early) begin
++        if (before_rise) begin
 +          cfg_req = 1'b1;
 +          cfg_we = 1'b1;
 +          cfg_addr = ADDR_COARSE;
@@ -301,7 +311,7 @@
 +        end
 +        cfg_held_acknowledge({"COARSE write after a ", what}, ignored);
 +        wait_idle({"COARSE write after a ", what});
-+        cfg_expect(ADDR_COARSE, 32'd265, {early ? "COARSE written before the end of a " : "COARSE written right after a ", what});
++        cfg_expect(ADDR_COARSE, 32'd265, {before_rise ? "COARSE written before the end of a " : "COARSE written right after a ", what});
 +      end
 +
 +      start_random(1000000, 100, 100);
@@ -334,8 +344,8 @@
 +
 +  // CANCEL_EN written in the first cycle after a pin low at one clk_cfg edge, while an earlier write
 +  // still waits for the bundle handshake, at several distances from it. The block passes rx through
-+  // until the write is taken at E7, so every beat taken before E4 must come out as its receive sample,
-+  // although the taps are not zero.
++  // until the write is taken at E7, although the taps are not zero. Beats taken from E4 on may still be
++  // in the pipeline when the write lands, so only those before E4 must come out as receive samples.
 +  task automatic cancel_write_after_cfg_reset();
 +    logic [31:0] data;
 +    logic [31:0] ignored;
@@ -404,7 +414,7 @@
    // CASE RUN
    task automatic apply_writes(input bit one_by_one = 1'b0);
      for (int entry = 1; entry <= writes_count; entry++) begin
-@@ -1192,6 +1501,8 @@
+@@ -1192,6 +1506,8 @@
        cfg_expect(ADDR_FREQ_EST, 32'h00A5C3E1, "FREQ_EST after a short clk_smp reset");
      end
  
@@ -413,7 +423,7 @@
      // The case's own writes and reads, with traffic for the taps
      run_case(case_name);
    endtask
-@@ -1359,6 +1670,8 @@
+@@ -1359,6 +1675,8 @@
      check_final(case_name);
      cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");
      reset_smp_stale("reset_fill");
@@ -422,7 +432,7 @@
    endtask
  
    // More than a whole delay line of random transmit samples, so that every word of the macros holds
-@@ -1448,6 +1761,8 @@
+@@ -1448,6 +1766,8 @@
      drain(case_name);
      check_final(case_name, 1'b1);
      cfg_expect(ADDR_RX_POWER, rx_power_model, "RX_POWER against the receive beats");

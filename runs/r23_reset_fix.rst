@@ -103,6 +103,18 @@ giving no output beat, ``cfg_ack`` seen at E2 instead of E8 and ``COARSE`` not w
 on the build (``make reset-fix-checks``): scan shift of 16 chains, four-state on the RTL and both
 netlists, the Vt report (0 SLVT), both equivalence proofs, the floorplan check and the route check.
 
+Final bench patch
+-----------------
+
+After the whole run the bench patch's scoreboard was refined: after a pin low at one edge the
+receive beats taken at E1 stay in the queue of expected output beats, and those taken earlier are
+dropped with the pipeline, as the interface specification's section Resets states; the bank read
+recount was kept. On the same layout, with that patch, ``signoff run --only
+design,bench,gatesim,coverage,mutants`` passed (gatesim 24 of 24, coverage 98.7% / 97.4%, mutants
+100% of both draws) and ``--only faults`` caught 4 of 4, and the three runs failed on release 1.1's
+copy as before (``final_bench.txt``). The whole run was not repeated with it; the checks that do not
+read the bench read the same files.
+
 Hand-off
 --------
 
