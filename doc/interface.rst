@@ -167,8 +167,10 @@ Field effects
   receive beat. Once a snapshot has arrived after the last reset, the snapshot that a read returns
   was captured at most 13 ``clk_cfg`` cycles before the edge that takes the read. ``BUSY`` is also
   1 during the resend after a ``clk_smp`` reset.
-- ``DELAY_EST`` resets to the reset value of ``COARSE`` (1,024 samples), which the read side uses
-  until the first restart.
+- ``DELAY_EST`` resets to the reset value of ``COARSE`` (1,024 samples) and reads so from the first
+  access after a ``clk_cfg`` reset until the first snapshot arrives. A snapshot shows the delay that
+  ``clk_smp`` holds, which is the reset value again once the resend's restart has fired on a
+  receive beat.
 
 Where requests meet
 -------------------
