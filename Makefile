@@ -236,8 +236,8 @@ view-check: $(LAST).def
 # scan shift faults do not run in make signoff; the scan shift check itself
 # runs among the project's checks.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASE_CONFIGS ?= sic_reset_fix
-SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic
+SIGNOFF_RELEASE_CONFIGS ?= sic_reset_fix sic_1150 sic_square
+SIGNOFF_EARLIER_CONFIGS ?= sic_macro_gating sic
 SIGNOFF_ALL_CONFIGS ?= sic_macro_gating sic_1150 sic_square sic sic_reset_fix
 SIGNOFF_EARLIER_OUT ?= build/signoff/earlier
 SIGNOFF_CHECKS ?= checks macro-gating-checks grade-1150-checks $(SIGNOFF_SQUARE_CHECKS) reset-fix-checks
@@ -304,12 +304,12 @@ signoff-all-steps:
 	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
 	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
 
-# The patched copy is synthesized first, since release 1.1 and the derivative
-# both read it.
+# The patched copies of releases 1.1 and 1.4 are synthesized first, since
+# release 1.1 reads the first, and release 1.4 and the derivative the second.
 signoff-layouts:
 	rm -rf $(FLOW) $(KIT) $(CHECKS) $(ECO) $(GRADE) $(SQUARE) $(FIX)
 	$(MAKE) kit
-	$(MAKE) -o $(KIT)/kit.mk $(COPY)/synth/sic.v
+	$(MAKE) -o $(KIT)/kit.mk $(COPY)/synth/sic.v $(FIX)/synth/sic.v
 	$(MAKE) -j 4 signoff-released-layout signoff-grade-layout signoff-square-layout signoff-reset-fix-layout
 	$(MAKE) released-check released-sums
 
@@ -322,7 +322,7 @@ signoff-grade-layout:
 	$(MAKE) -o $(KIT)/kit.mk THREADS=7 grade-1150
 
 signoff-square-layout:
-	$(MAKE) -o $(KIT)/kit.mk -o $(COPY)/synth/sic.v -o $(ECO)/design.json THREADS=$(SQUARE_THREADS) $(SIGNOFF_SQUARE_LAYOUT)
+	$(MAKE) -o $(KIT)/kit.mk -o $(FIX)/synth/sic.v -o $(FIX)/design.json THREADS=$(SQUARE_THREADS) $(SIGNOFF_SQUARE_LAYOUT)
 
 signoff-reset-fix-layout:
 	$(MAKE) -o $(KIT)/kit.mk THREADS=$(FIX_THREADS) reset-fix
@@ -351,20 +351,20 @@ CI_FIX_THREADS ?= 2
 .PHONY: ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
 # The patched copy of the macro gating ECO is synthesized first, since the
-# function job, the layout job and the derivative read it; the grade's and the
-# fix's copies are written first, since the function job reads their design
-# files.
+# function job and the layout job read it, and so is the fix's copy, since the
+# fix's job and the derivative read it; the grade's copy is written first,
+# since the function job reads its design file.
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy reset-fix-copy
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) macro-gating grade-1150-copy $(FIX)/synth/sic.v
 	$(MAKE) --no-print-directory -j 6 -k --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
 		ci-function ci-early ci-layout ci-grade ci-square ci-reset-fix
 
 # The function checks of the four configurations run side by side, each on
 # CI_FUNCTION_JOBS cores: lock, design, bench, coverage and mutants. The grade
-# runs its own coverage and mutants at 870 ps on its own bench; release 1.1's
-# no longer stand for them (release 1.2.1). The fix runs its own on its own
-# bench. On one core each they should still end before the layout jobs, which
+# runs its own coverage and mutants at 870 ps on its own bench, which carries
+# the fix's tests. The fix runs its own on its own bench, which the derivative
+# shares. On one core each they should still end before the layout jobs, which
 # keep their cores.
 CI_FUNCTION_JOBS ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -397,7 +397,7 @@ ci-grade:
 	$(MAKE) THREADS=$(CI_GRADE_THREADS) grade-1150-ci
 
 # The derivative's layout, early run and checks. Its function checks and RTL
-# proof are release 1.1's, whose design file and netlist it takes.
+# proof are release 1.4's, whose design file and netlist it takes.
 ci-square:
 	$(MAKE) SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
 
@@ -410,8 +410,8 @@ clean-flow:
 
 include eco/macro_gating.mk
 include eco/grade_1150.mk
-include eco/square.mk
 include eco/reset_fix.mk
+include eco/square.mk
 
 # RELEASED BUILDS
 # Release 1.0's ECO-stage database and release 1.1's repaired database must be

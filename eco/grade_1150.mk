@@ -1,10 +1,10 @@
-# RELEASES 1.2 AND 1.2.1: THE 1.15 GHZ GRADE
-# Release 1.1's function laid out again with clk_smp at 870 ps, on the released
-# outline, pins and floorplan. The grade has its own copy of the RTL, its own
-# functional constraints, its own clock stage script and its own restart cases;
-# every other stage is the released one, run by the released rules in the
-# grade's build folder. Releases 1.0 and 1.1 take none of these files (design
-# review DR-16).
+# RELEASE 1.2.2: THE 1.15 GHZ GRADE
+# Release 1.4's function (release 1.1's with the reset fix) laid out with
+# clk_smp at 870 ps, on the released outline, pins and floorplan. The grade has
+# its own copy of the RTL and the bench, its own functional constraints, its
+# own clock stage script and its own restart cases; every other stage is the
+# released one, run by the released rules in the grade's build folder.
+# Releases 1.0 and 1.1 take none of these files (design review DR-16).
 GRADE := build/grade_1150
 GRADE_SDC := constraints/func_1150.sdc
 GRADE_CTS := flow/cts_gated.tcl
@@ -15,9 +15,10 @@ GRADE_PERIOD_PS := 870
 # bench runs CASE and CASE_far under test=restart.
 GRADE_CASES := restart_1150 restart_1150_far
 GRADE_RESTART_RUN := +test=restart +case=restart_1150
-# Patches on the released RTL, in order. The grade's own patches, if any, come
-# after release 1.1's.
-GRADE_PATCHES := eco/macro_gating.patch
+# Patches on the released RTL, in order: release 1.1's and release 1.4's. The
+# bench takes release 1.4's bench patch.
+GRADE_PATCHES := eco/macro_gating.patch eco/reset_fix.patch
+GRADE_BENCH_PATCHES := eco/reset_fix_tb.patch
 
 .PHONY: grade-1150 grade-1150-copy grade-1150-synth grade-1150-place grade-1150-route grade-1150-layout \
 	grade-1150-reports grade-1150-crossings grade-1150-cases grade-1150-sdc-check grade-1150-checks grade-1150-signoff grade-1150-ci grade-1150-handoff grade-1150-view-check
@@ -29,23 +30,25 @@ $(GRADE)/stamps/%: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # THE GRADE'S COPY
-# Every source of the design file with the patches applied, and a design file
-# that lists the copy with clk_smp at 870 ps, the grade's constraints and the
-# grade's restart run in place of the released one; every other bench run is as
-# released. The grade's constraints must be the released ones with exactly the
+# Every source of the design file with the patches applied, the bench with its
+# patch, and a design file that lists the copy with clk_smp at 870 ps, the
+# grade's constraints and the grade's restart run in place of the released one;
+# every other bench run is as released. The grade's constraints must be the released ones with exactly the
 # clk_smp period and the five crossing bounds at 870 ps, which is checked here
 # (design review DR-19). This file is part of the copy's stamp (DR-21).
 RELEASED_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP_grade_copy = eco/grade_1150.mk scripts/grade_sdc_check.py design.json constraints/func.sdc $(GRADE_SDC) \
-	$(GRADE_PATCHES) $(RELEASED_SOURCES)
+	tb/sic_tb.sv $(GRADE_PATCHES) $(GRADE_BENCH_PATCHES) $(RELEASED_SOURCES)
 $(GRADE)/design.json: $(GRADE)/stamps/grade_copy
 	python3 scripts/grade_sdc_check.py constraints/func.sdc $(GRADE_SDC) $(GRADE_PERIOD_PS)
-	rm -rf $(GRADE)/rtl
-	mkdir -p $(GRADE)/rtl
+	rm -rf $(GRADE)/rtl $(GRADE)/tb
+	mkdir -p $(GRADE)/rtl $(GRADE)/tb
 	cp $(RELEASED_SOURCES) $(GRADE)/rtl/
-	for patch in $(GRADE_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(GRADE) < $$patch || exit 1; done
+	cp tb/sic_tb.sv $(GRADE)/tb/
+	for patch in $(GRADE_PATCHES) $(GRADE_BENCH_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(GRADE) < $$patch || exit 1; done
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+		design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
 		clock = [c for c in design["clocks"] if c["port"] == "clk_smp"][0]; \
 		clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
 		design["flow"]["sdc"] = [sys.argv[3], "constraints/shift.sdc"]; \

@@ -4,7 +4,9 @@
 # release 1.1's, and its tests are a patch on a copy of the released bench.
 # Every stage is the released one, run by the released rules in this build
 # folder, with the grade's clock stage, which keeps each macro on its clock
-# gate. Releases 1.0 to 1.3 take none of these files.
+# gate. The grade of release 1.2.2 applies the same patches to its own copy,
+# and the derivative of release 1.3.1 takes this build's synthesis; releases
+# 1.0 and 1.1 take none of these files.
 FIX := build/reset_fix
 FIX_CTS := flow/cts_gated.tcl
 FIX_CONFIG := signoff/sic_reset_fix.toml
@@ -46,6 +48,11 @@ FIX_MAKE = $(MAKE) --no-print-directory -o $(KIT)/kit.mk FLOW=$(FIX) LAST=$(FIX)
 	HANDOFF=$(FIX)/handoff VIEW_CHECK=$(FIX)/checks/view_check
 
 reset-fix-synth: $(FIX)/design.json $(KIT)/kit.mk
+	$(FIX_MAKE) synth
+
+# The synthesized netlist, which the derivative of release 1.3.1 takes as its
+# own; the released rules remake it only when its inputs change.
+$(FIX)/synth/sic.v: $(FIX)/design.json $(KIT)/kit.mk FORCE
 	$(FIX_MAKE) synth
 
 reset-fix-place: $(FIX)/design.json $(KIT)/kit.mk

@@ -1,12 +1,13 @@
-# RELEASE 1.3: THE DERIVATIVE ON THE 235.44 X 237.60 UM SLOT
-# Release 1.1's function on a new outline, floorplan and pins, with spare cells
-# (Silverweed-SIC specification, section Release 1.3). Its netlist is release
-# 1.1's synthesis of the patched copy, which is also its golden; its clock
-# stage is release 1.2's, which keeps each macro on its ICGx4 gate. The
-# derivative's floorplan, macro, pin, placement and spare scripts lie in
-# flow/square and reach the released rules through variables whose defaults
-# are the released scripts, so releases 1.0, 1.1 and the grade take none of
-# them (design review DR-16).
+# RELEASE 1.3.1: THE DERIVATIVE ON THE 235.44 X 237.60 UM SLOT
+# Release 1.4's function (release 1.1's with the reset fix) on a new outline,
+# floorplan and pins, with spare cells (Silverweed-SIC specification, sections
+# Release 1.3, and Releases 1.2.2 and 1.3.1). Its netlist is release 1.4's
+# synthesis of its patched copy, which is also its golden; its clock stage is
+# the grade's, which keeps each macro on its ICGx4 gate. The derivative's
+# floorplan, macro, pin, placement and spare scripts lie in flow/square and
+# reach the released rules through variables whose defaults are the released
+# scripts, so releases 1.0, 1.1, 1.2.2 and 1.4 take none of them (design
+# review DR-16).
 SQUARE := build/square
 SQUARE_CONFIG := signoff/sic_square.toml
 SQUARE_SPARES := $(SQUARE)/7_place.spares
@@ -17,8 +18,8 @@ SQUARE_SPARES := $(SQUARE)/7_place.spares
 
 ifeq ($(filter $(SQUARE),$(FLOW)),)
 # THE DERIVATIVE'S NETLIST
-# Release 1.1's synthesis of the patched copy, taken as it is.
-$(SQUARE)/synth/sic.v: $(COPY)/synth/sic.v
+# Release 1.4's synthesis of its patched copy, taken as it is.
+$(SQUARE)/synth/sic.v: $(FIX)/synth/sic.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -26,9 +27,9 @@ square-synth: $(SQUARE)/synth/sic.v
 
 # THE DERIVATIVE'S BUILD
 # A second make runs the released rules with the derivative's build folder,
-# scripts, clock stage and design file (release 1.1's patched copy).
+# scripts, clock stage and design file (release 1.4's patched copy).
 SQUARE_MAKE = CHECK_SPARES=$(SQUARE_SPARES) $(MAKE) --no-print-directory -o $(KIT)/kit.mk -o $(SQUARE)/synth/sic.v FLOW=$(SQUARE) LAST=$(SQUARE)/10_eco \
-	CHECKS=$(SQUARE)/checks DESIGN=$(ECO)/design.json CTS_SCRIPT=flow/cts_gated.tcl \
+	CHECKS=$(SQUARE)/checks DESIGN=$(FIX)/design.json CTS_SCRIPT=flow/cts_gated.tcl \
 	FLOORPLAN_SCRIPT=flow/square/floorplan.tcl MACROS_SCRIPT=flow/square/macros.tcl PINS_SCRIPT=flow/square/pins.tcl \
 	PLACE_SCRIPT=flow/square/place.tcl PLACE_INPUTS="scripts/scan_stitch.tcl flow/square/spares.tcl" \
 	SIGNOFF_CONFIG=$(SQUARE_CONFIG) HANDOFF=$(SQUARE)/handoff VIEW_CHECK=$(SQUARE)/checks/view_check \
@@ -69,11 +70,11 @@ square-check-floorplan: $(SQUARE)/7_place.def
 		--def $(SQUARE)/7_place.def --lef $(KIT)/lef/*.lef --lib $(KIT)/lib/*_SS_*.lib* $(KIT)/lib/fakeram_256x64.lib
 
 # ROUTE PROOF
-# Release 1.1's synthesis of the patched copy against the routed netlist,
+# Release 1.4's synthesis of its patched copy against the routed netlist,
 # register by register, after the listed spares are checked and taken off a
-# copy. The RTL proof is release 1.1's, on the same netlist.
+# copy. The RTL proof is release 1.4's, on the same netlist.
 square-route-proof: $(SQUARE)/checks/netlist.v
-	SPARES_FILE=$(SQUARE_SPARES) tools/equivalence.sh route $(COPY)/synth/sic.v $(SQUARE)/checks/netlist.v \
+	SPARES_FILE=$(SQUARE_SPARES) tools/equivalence.sh route $(FIX)/synth/sic.v $(SQUARE)/checks/netlist.v \
 		$(SQUARE)/checks/equivalence/route
 
 $(SQUARE)/checks/netlist.v: $(SQUARE)/synth/sic.v $(KIT)/kit.mk
@@ -92,7 +93,7 @@ square-route-check: $(SQUARE)/10_eco.def
 
 # CHECKS
 # The project's checks on the derivative's build. Its function checks and the
-# RTL proof are release 1.1's, on the same design file and netlist.
+# RTL proof are release 1.4's, on the same design file and netlist.
 square-checks: square
 	$(SQUARE_MAKE) scan-shift four-state vt-report clock-report tap-report
 	$(MAKE) --no-print-directory square-check-floorplan square-spare-check square-route-check square-route-proof

@@ -38,11 +38,12 @@ class Release:
 # so a sum is taken with those dates set: to the time at which the release run
 # wrote it where the run recorded its sum, else to zero. r14_release's times
 # were found by trying every second from commit 0925fc1 (22:49:14) to the
-# hand-off of 1.1 (23:08:53), and r22_release's from commit 4e700b5 (22:37:04)
-# to the hand-off of 1.3 (00:22:59); the sum checks them on every run.
+# hand-off of 1.1 (23:08:53); the sum checks them on every run.
+# Releases 1.2.1 and 1.3 are not listed: releases 1.2.2 and 1.3.1 take their
+# build folders and configurations, so they rebuild only at their release
+# commits, d9b1705 and 4e700b5.
 HANDOFF_1_0 = "runs/r14_release/handoff_1_0.MANIFEST"
 HANDOFF_1_1 = "runs/r14_release/handoff_1_1.MANIFEST"
-HANDOFF_1_3 = "runs/r22_release/handoff_1_3.MANIFEST"
 RELEASES = {
     "sic": Release(
         "1.0", "signoff/sic.toml", "b74daac", "r11_release", "build/checks/netlist.v",
@@ -55,16 +56,6 @@ RELEASES = {
         records={"build/eco/macro_gating/2_repair.odb": (HANDOFF_1_1, "layout"),
                  "build/eco/macro_gating/2_repair.gds": (HANDOFF_1_1, "sic.gds", "2026-12-20T23:04:38"),
                  "build/eco/macro_gating/checks/netlist.v": (HANDOFF_1_1, "sic.v")}),
-    "sic_1150": Release(
-        "1.2.1", "signoff/sic_1150.toml", "d9b1705", "r19_release",
-        "build/grade_1150/checks/netlist.v", ("design.json", "eco/macro_gating.patch"),
-        records={"build/grade_1150/10_eco.odb": ("runs/r19_release.rst", "ECO-stage database")}),
-    "sic_square": Release(
-        "1.3", "signoff/sic_square.toml", "4e700b5", "r22_release",
-        "build/square/checks/netlist.v", ("design.json", "eco/macro_gating.patch"),
-        records={"build/square/10_eco.odb": (HANDOFF_1_3, "layout"),
-                 "build/square/10_eco.gds": (HANDOFF_1_3, "sic.gds", "2026-12-21T22:52:20"),
-                 "build/square/checks/netlist.v": (HANDOFF_1_3, "sic.v")}),
 }
 
 # Keys whose strings name files, in a sign-off configuration and in a design

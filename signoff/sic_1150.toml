@@ -108,7 +108,7 @@ needs = ["$eco/2_repair.def"]
 name = "dr21_released_restart_run"
 build = "sed -i 's/\"+test=restart +case=restart_1150\"/\"+test=restart\"/' build/grade_1150/design.json && grep -q '\"+test=restart\"' build/grade_1150/design.json"
 fails = "bench"
-needs = ["$grade/design.json", "$grade/rtl/*"]
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]
 
 # Design review DR-18: mutant 14 of the default draw (bank 8's capture clock
 # inverted), which only a restart whose window lies on bank 8 shows, so only
@@ -116,4 +116,26 @@ needs = ["$grade/design.json", "$grade/rtl/*"]
 [[fault]]
 patch = "tests/faults/dr18_grade_mutant14.patch"
 fails = "bench"
-needs = ["$grade/design.json", "$grade/rtl/*"]
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]
+
+# Release 1.4's faults in the grade's copy, each a part of the reset fix
+# undone, which the bench's reset tests must catch at 870 ps.
+[[fault]]
+patch = "tests/faults/grade_reset_fix_no_stretch.patch"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]
+
+[[fault]]
+patch = "tests/faults/grade_reset_fix_no_hold.patch"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]
+
+[[fault]]
+patch = "tests/faults/grade_reset_fix_ack_shown.patch"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]
+
+[[fault]]
+patch = "tests/faults/grade_reset_fix_shadow_zero.patch"
+fails = "bench"
+needs = ["$grade/design.json", "$grade/rtl/*", "$grade/tb/*"]

@@ -1,15 +1,16 @@
 include = "signoff/sic_square.limits.toml"
 name = "sic_square"
-design = "$eco/design.json"
+design = "$fix/design.json"
 
 [vars]
 square = "build/square"
 eco = "build/eco/macro_gating"
+fix = "build/reset_fix"
 
-# Release 1.1's synthesis of the patched copy is both the derivative's netlist
+# Release 1.4's synthesis of its patched copy is both the derivative's netlist
 # and the golden of its layout.
 [files]
-synth = "$eco/copy/synth/sic.v"
+synth = "$fix/synth/sic.v"
 def = "$square/10_eco.def"
 gds = "$square/10_eco.gds"
 
@@ -122,6 +123,28 @@ needs = ["$square/7_place.def", "$square/10_eco.def", "$square/7_place.spares", 
 # netlist hangs each macro on a new buffer and leaves its gate driving nothing.
 [[fault]]
 name = "dr15_released_clock_stage"
-build = "make -o build/kit/kit.mk -o build/square/7_place.odb -o build/square/synth/sic.v FLOW=build/square LAST=build/square/10_eco DESIGN=build/eco/macro_gating/design.json CTS_SCRIPT=flow/cts.tcl build/square/10_eco.def"
+build = "make -o build/kit/kit.mk -o build/square/7_place.odb -o build/square/synth/sic.v FLOW=build/square LAST=build/square/10_eco DESIGN=build/reset_fix/design.json CTS_SCRIPT=flow/cts.tcl build/square/10_eco.def"
 fails = "equiv"
-needs = ["$square/7_place.odb", "$square/synth/sic.v", "$eco/design.json", "$eco/rtl/*", "$eco/copy/synth/sic.v", "build/kit/*", "build/kit/lib/*", "build/kit/lef/*"]
+needs = ["$square/7_place.odb", "$square/synth/sic.v", "$fix/design.json", "$fix/rtl/*", "$fix/synth/sic.v", "build/kit/*", "build/kit/lib/*", "build/kit/lef/*"]
+
+# Release 1.4's faults in its copy, which is the derivative's design, each a
+# part of the reset fix undone, which the bench's reset tests must catch.
+[[fault]]
+patch = "tests/faults/reset_fix_no_stretch.patch"
+fails = "bench"
+needs = ["$fix/design.json", "$fix/rtl/*", "$fix/tb/*"]
+
+[[fault]]
+patch = "tests/faults/reset_fix_no_hold.patch"
+fails = "bench"
+needs = ["$fix/design.json", "$fix/rtl/*", "$fix/tb/*"]
+
+[[fault]]
+patch = "tests/faults/reset_fix_ack_shown.patch"
+fails = "bench"
+needs = ["$fix/design.json", "$fix/rtl/*", "$fix/tb/*"]
+
+[[fault]]
+patch = "tests/faults/reset_fix_shadow_zero.patch"
+fails = "bench"
+needs = ["$fix/design.json", "$fix/rtl/*", "$fix/tb/*"]
