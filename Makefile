@@ -253,22 +253,17 @@ SIGNOFF_SQUARE_CHECKS ?= square-checks
 # the derivative's showed that a layout can change with it.
 FIX_THREADS ?= 8
 
-# SIGNOFF_SIDE runs go side by side, each with SIGNOFF_JOBS jobs, and make
-# starts them in the order listed. The machine has 47 GB. Three whole runs
-# filled it and one was killed (r17_release); two took at most 38.2 to 42 GB,
-# each run's tree up to 22.0 GB in its first hour (r17_release to r19_release).
-# In r18_grade_record the planted faults ran from about minute 80 to the end,
-# each tree then at 9.4 to 16.4 GB. So make signoff runs the release's whole
-# run beside the earlier releases' lock and faults runs, one after another and
-# the longest first: no two whole runs meet, and the two trees should stay
-# under about 22 + 16.4 = 38.4 GB. In r22_release the derivative's whole run
-# peaked at 20.8 GB and the earlier lock and faults runs at 5.3 to 9.1 GB. The
-# fix's whole run and the derivative's lock and faults run, which release 1.4
-# brings into make signoff, have not been measured. The fix is laid out at full
-# size like release 1.0 and the grade, so its tree is taken as up to 22 GB like
-# theirs. signoff-all keeps the measured pair, release 1.1 and the grade, first.
-SIGNOFF_SIDE ?= 2
-SIGNOFF_JOBS ?= 5
+# The machine has 47 GB. Three whole runs filled it and one was killed
+# (r17_release), and two whole runs side by side at 7 jobs each took the
+# machine to 47.5 GB in their first five minutes, each tree at 21.9 to 25.2 GB
+# (r24_fix_grade_square); the earlier releases' lock and faults runs took 5.3
+# to 9.1 GB (r22_release). So make signoff runs the whole runs of the release
+# configurations one after another, in the order listed, beside the earlier
+# releases' lock and faults runs, also one after another: no two whole runs
+# meet, and the two trees should stay under about 25.2 + 9.1 = 34.3 GB.
+# signoff-all runs its whole runs one after another. Each run takes
+# SIGNOFF_JOBS jobs.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIGS := $(sort $(SIGNOFF_ALL_CONFIGS) $(SIGNOFF_RELEASE_CONFIGS) $(SIGNOFF_EARLIER_CONFIGS))
 SIGNOFF_WHOLE := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 SIGNOFF_FAULTS := $(addprefix signoff-faults-,$(SIGNOFF_CONFIGS))
@@ -291,15 +286,14 @@ signoff-all:
 signoff-steps:
 	$(MAKE) released-sources
 	$(MAKE) signoff-layouts
-	$(MAKE) -k -j $(SIGNOFF_SIDE) $(addprefix signoff-whole-,$(SIGNOFF_RELEASE_CONFIGS)) \
-		$(addprefix signoff-faults-,$(SIGNOFF_EARLIER_CONFIGS)); runs=$$?; \
+	$(MAKE) -k -j 2 signoff-release-runs signoff-earlier-runs; runs=$$?; \
 	$(MAKE) -k -j $(words $(SIGNOFF_CHECKS)) $(SIGNOFF_CHECKS); checks=$$?; \
 	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
 	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
 
 signoff-all-steps:
 	$(MAKE) signoff-layouts
-	$(MAKE) -k -j $(SIGNOFF_SIDE) $(addprefix signoff-whole-,$(SIGNOFF_ALL_CONFIGS)); runs=$$?; \
+	$(MAKE) -j 1 -k $(addprefix signoff-whole-,$(SIGNOFF_ALL_CONFIGS)); runs=$$?; \
 	$(MAKE) -k -j $(words $(SIGNOFF_CHECKS)) $(SIGNOFF_CHECKS); checks=$$?; \
 	echo "signoff: sign-off runs exit $$runs, project checks exit $$checks"; \
 	[ $$runs -eq 0 ] && [ $$checks -eq 0 ]
@@ -326,6 +320,14 @@ signoff-square-layout:
 
 signoff-reset-fix-layout:
 	$(MAKE) -o $(KIT)/kit.mk THREADS=$(FIX_THREADS) reset-fix
+
+# The two chains of make signoff, each one run at a time (-j 1, so that a
+# chain takes no job slot that the other frees).
+.PHONY: signoff-release-runs signoff-earlier-runs
+signoff-release-runs:
+	$(MAKE) -j 1 -k $(addprefix signoff-whole-,$(SIGNOFF_RELEASE_CONFIGS))
+signoff-earlier-runs:
+	$(MAKE) -j 1 -k $(addprefix signoff-faults-,$(SIGNOFF_EARLIER_CONFIGS))
 
 # A whole run, and an earlier release's lock and faults in a folder of their
 # own, since a run empties its folder first.
@@ -397,9 +399,11 @@ ci-grade:
 	$(MAKE) THREADS=$(CI_GRADE_THREADS) grade-1150-ci
 
 # The derivative's layout, early run and checks. Its function checks and RTL
-# proof are release 1.4's, whose design file and netlist it takes.
+# proof are release 1.4's, whose design file and netlist it takes; the fix's
+# copy and synthesis, built before the jobs, are not remade here, since the
+# fix's job reads them at the same time.
 ci-square:
-	$(MAKE) SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
+	$(MAKE) -o $(FIX)/synth/sic.v -o $(FIX)/design.json SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
 
 # The fix's synthesis and layout, its route check and its two proofs.
 ci-reset-fix:
