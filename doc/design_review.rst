@@ -464,3 +464,13 @@ clock at which its pin is low.
      - medium
      - The shadow resets ``DELAY_EST`` to 0x400000, ``COARSE``'s reset value in 1/4096 sample.
      - ``test=registers`` of the fix's bench; the planted fault ``reset_fix_shadow_zero``
+
+Releases 1.2.2 and 1.3.1 carry the same fix to the grade and the derivative (Silverweed-SIC
+specification, section Releases 1.2.2 and 1.3.1), so the four cases no longer stand in any
+release from 1.2.2 on. The grade's copy takes the fix's RTL and bench patches and plants the four
+faults on its own copy (``grade_reset_fix_no_stretch``, ``grade_reset_fix_no_hold``,
+``grade_reset_fix_ack_shown`` and ``grade_reset_fix_shadow_zero``); the derivative's design is
+release 1.4's copy, and it plants release 1.4's four faults on it. With the fix's bench patch on the
+copies of releases 1.2.1 and 1.3 (release 1.1's RTL, each with its own design file and
+configuration), ``test=reset_smp``, ``reset_cfg`` and ``registers`` failed with 25, 76 and 16
+errors at 870 ps and with 25, 75 and 16 errors at 909 ps; on releases 1.2.2 and 1.3.1 they pass.

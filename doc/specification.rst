@@ -704,7 +704,8 @@ Release 1.2: a 1.15 GHz grade
 Release 1.2 is a speed grade of release 1.1 for front ends that sample at 1.15 GS/s. Its function
 is release 1.1's, unchanged: the RTL is the released RTL with release 1.1's macro gating patch, and
 the released bench runs on it unchanged, with the grade's own restart cases in place of the
-released ones from release 1.2.1 on (section Release 1.2.1). At 1.15 GS/s the 32,768-sample delay
+released ones from release 1.2.1 on (section Release 1.2.1). From release 1.2.2 on the grade
+carries release 1.4's reset fix and its tests (section Releases 1.2.2 and 1.3.1). At 1.15 GS/s the 32,768-sample delay
 line spans 28.5 us.
 
 =====================  ===================================================================
@@ -781,7 +782,8 @@ runs at 1.10 GHz with release 1.1's patched RTL, its functional and shift constr
 budgets and its bench, and gets a new outline, a new floorplan, pins on other edges and spare cells
 for a later fix in the metal layers. Its netlist is release 1.1's synthesis of the patched copy,
 which is also the golden of its layout, and its clock stage is the grade's, which keeps every macro
-on its ICGx4 gate (section Release 1.2).
+on its ICGx4 gate (section Release 1.2). From release 1.3.1 on the derivative takes release 1.4's
+RTL, bench and synthesis in place of release 1.1's (section Releases 1.2.2 and 1.3.1).
 
 The derivative's floorplan, macro, pin, placement and spare scripts are its own (``flow/square``).
 The released stages take them through make variables whose defaults are the released scripts, so
@@ -965,7 +967,8 @@ unit                   change
                        the shadow's ``DELAY_EST`` reset to 0x400000 (section Status snapshot)
 =====================  ===================================================================
 
-Releases 1.0 to 1.3 lack these changes. There a pin low at one edge resets each unit for one
+Releases 1.0 to 1.3 lack these changes; releases 1.2.2 and 1.3.1 carry them (section Releases
+1.2.2 and 1.3.1). In releases 1.0 to 1.3 a pin low at one edge resets each unit for one
 cycle, a beat or a request taken in the first cycle after such a pulse is lost or undone, a
 request held across a two-edge pulse is undone, and ``DELAY_EST`` reads 0 after a ``clk_cfg``
 reset until the first snapshot.
@@ -981,3 +984,33 @@ ICGx4 gate (section Release 1.2). After the ECO stage the router's report held t
 among the first pass-through stage's flops in the lower channel (x 117.6 um, y 52 to 55 um). A route repair stage (``flow/drc_repair.tcl``) takes the nets of every short,
 destroys their wires and routes them again with all other wires held, and extracts and reports as
 the ECO stage does. It is the last stage of release 1.4's build only.
+
+Releases 1.2.2 and 1.3.1: the fix in the grade and the derivative
+-----------------------------------------------------------------
+
+Release 1.2.2 is the 1.15 GHz grade with release 1.4's reset fix, and release 1.3.1 the derivative
+with it. Each keeps its own clocks, constraints, outline, pins and floorplan, and each is laid out
+anew with the released stages, so no metal-only fix or spare cell is used. Around a reset both
+behave at their ports as the interface specification states in its section Resets, counted in
+cycles of their own clocks, and in normal operation as before.
+
+=====================  ==========================================  ==========================================
+item                   release 1.2.2 (the grade)                   release 1.3.1 (the derivative)
+=====================  ==========================================  ==========================================
+RTL                    the released RTL with release 1.1's macro   release 1.4's copy, as it is
+                       gating patch and release 1.4's fix patch,
+                       in the grade's own copy
+bench                  the released bench with release 1.4's       release 1.4's copy, as it is
+                       bench patch, with the grade's restart run
+netlist and golden     the grade's own synthesis at 870 ps         release 1.4's synthesis at 909 ps
+constraints            the grade's (section Release 1.2.1)         the released ones
+layout                 the grade's floorplan, release 1.1's        the derivative's floorplan, pins and
+                       outline and pins, the grade's clock stage   spare cells (section Release 1.3)
+planted faults         release 1.4's four, on the grade's copy,    release 1.4's four, on release 1.4's
+                       with the grade's five                       copy, with the derivative's six
+=====================  ==========================================  ==========================================
+
+The four-cycle minimum of every synchronized reset (section Resets) is counted in the cycles of
+the reset's own clock, so at 870 ps the grade's ``clk_smp`` reset lasts at least 3.48 ns.
+Releases 1.2.1 and 1.3 keep release 1.1's reset behaviour and rebuild only at their release
+commits, d9b1705 and 4e700b5.

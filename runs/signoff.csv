@@ -20,19 +20,19 @@ sic_1150,bench_cycles,46274
 sic_1150,bench_samples_per_cycle,1
 sic_1150,bench_window_end_ns,35124.1
 sic_1150,bench_window_start_ns,3135
-sic_1150,cell_area_um2,12693.3
+sic_1150,cell_area_um2,12246.1
 sic_1150,core_area_um2,53881.1
 sic_1150,die_area_um2,56057.2
 sic_1150,excepted_endpoints,1100
 sic_1150,exceptions,20
-sic_1150,hold_slack_ns,0.01059
+sic_1150,hold_slack_ns,0.012448
 sic_1150,max_delays_ns,10.87
 sic_1150,period_ns,0.87
-sic_1150,power_mw,106.37
-sic_1150,setup_slack_ns,0.017781
-sic_1150,synth_cells,71910
-sic_1150,timed_endpoints,51006
-sic_1150,wire_length_um,873883
+sic_1150,power_mw,103.204
+sic_1150,setup_slack_ns,0.006828
+sic_1150,synth_cells,69859
+sic_1150,timed_endpoints,51052
+sic_1150,wire_length_um,860454
 sic_macro_gating,bench_cycles,46120
 sic_macro_gating,bench_samples_per_cycle,1
 sic_macro_gating,bench_window_end_ns,36684.1
@@ -71,16 +71,16 @@ sic_square,bench_cycles,46120
 sic_square,bench_samples_per_cycle,1
 sic_square,bench_window_end_ns,36684.1
 sic_square,bench_window_start_ns,3261
-sic_square,cell_area_um2,12331.2
+sic_square,cell_area_um2,12216.9
 sic_square,core_area_um2,53915.7
 sic_square,die_area_um2,55940.5
 sic_square,excepted_endpoints,1100
 sic_square,exceptions,20
-sic_square,hold_slack_ns,0.010092
+sic_square,hold_slack_ns,0.013133
 sic_square,max_delays_ns,10.909
 sic_square,period_ns,0.909
-sic_square,power_mw,101.646
-sic_square,setup_slack_ns,0.022565
-sic_square,synth_cells,70879
-sic_square,timed_endpoints,51006
-sic_square,wire_length_um,918260
+sic_square,power_mw,100.424
+sic_square,setup_slack_ns,0.02151
+sic_square,synth_cells,69022
+sic_square,timed_endpoints,51052
+sic_square,wire_length_um,898272
