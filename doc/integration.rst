@@ -349,8 +349,8 @@ buffers, the worst setup slack at SS is +21.3 ps, hold at FF is +12.1 ps, the sk
 registers is 27.2 ps (22.4 ps in release 1.0), and the estimated power is 100.2 mW, with 0.80% of
 static drop. The supply pins, the pin places and the LEF are those of release 1.0.
 
-Releases 1.2 and 1.2.1: the 1.15 GHz grade
-------------------------------------------
+Releases 1.2 to 1.2.2: the 1.15 GHz grade
+-----------------------------------------
 
 Release 1.2 is release 1.1's function laid out again with ``clk_smp`` at 870 ps (1.149 GHz), for
 front ends that sample at 1.15 GS/s (Silverweed-SIC specification, section Release 1.2). At
@@ -363,79 +363,98 @@ with the grade's constraints ``constraints/func_1150.sdc``.
 
 Release 1.2.1 runs the grade's bench with its own restart cases, made at 870 ps, and bounds the five
 clock-domain crossings at one grade period, 870 ps, where release 1.2 kept the released 909 ps
-(specification, section Release 1.2.1). The new bounds changed the grade's synthesis, so its layout
-is new; the ports, pins and outline are unchanged. Its whole sign-off run ``r18_grade_record``
-passed, and the release run ``r19_release`` signed it off (README, Status). Inside the block the worst path under each crossing bound has 659.4 ps of
-slack or more at SS (775.8 ps from the reset pins to their first synchronizer stages).
+(specification, section Release 1.2.1).
 
-The clock figures below come from sign-off's clock check on the whole run ``r18_grade_record``.
+Release 1.2.2 is the grade with release 1.4's reset fix (specification, section Releases 1.2.2 and
+1.3.1). Its outline, pins, pin order, supply pins and port budgets are release 1.2.1's. Around a
+reset its ports behave as release 1.4's, in cycles of the grade's clocks (section Release 1.4 below,
+and the interface specification's section Resets): a reset pin must be low across at least one
+rising edge of its clock, and inside the block every reset then lasts at least four cycles of it
+(3.48 ns of ``clk_smp``); after a ``clk_smp`` pin low at one edge a beat offered in the first cycle
+after the rise is taken and comes out, with both ready signals 0 up to the sixth edge after the
+first low one; a register request presented after a ``clk_cfg`` pulse, or held across its rise, is
+acknowledged only once the reset has passed, with ``cfg_ack`` and ``cfg_rdata`` 0 until then. The
+layout is new, so the clock arrivals and port slacks below differ from release 1.2.1's. Inside the
+block the worst path under each crossing bound has 667.3 ps of slack or more at SS (680.8 ps from
+the reset pins to their first synchronizer stages; ``make grade-1150-crossings`` on the layout of
+``r24_fix_grade_square``).
+
+The clock figures below come from sign-off's clock check on the whole run ``r24_fix_grade_square``.
 The mean arrival is the midpoint of early and late arrival over the ``clk_smp`` registers, without
 the macros, with derates; port registers are the registers on paths to and from the timed ports.
 
 =========================================  ========  ========  ========  ========  ========  ========
-figure (run ``r18_grade_record``)          ``clk_smp``                   ``clk_cfg``
+figure (run ``r24_fix_grade_square``)      ``clk_smp``                   ``clk_cfg``
 -----------------------------------------  ----------------------------  ----------------------------
 corner                                     SS        TT        FF        SS        TT        FF
 =========================================  ========  ========  ========  ========  ========  ========
 period                                     870 ps    870 ps    870 ps    8 ns      8 ns      8 ns
-mean arrival                               368.8 ps  268.9 ps  211.5 ps  194.6 ps  136.0 ps  103.2 ps
-port registers                             682       682       682       122       122       122
-port registers, farthest from the mean     24.2 ps   21.3 ps   19.8 ps   3.1 ps    2.8 ps    3.1 ps
+mean arrival                               350.3 ps  249.4 ps  192.6 ps  209.4 ps  146.3 ps  110.8 ps
+port registers                             686       686       686       128       128       128
+port registers, farthest from the mean     27.2 ps   23.1 ps   21.1 ps   3.1 ps    2.2 ps    2.1 ps
 =========================================  ========  ========  ========  ========  ========  ========
 
-Sign-off's ``clk_smp`` skew is 37.3 ps, and the worst clock slew at TT 27.1 ps. The mean arrival
-of ``clk_smp`` at SS is 20.9 ps later than release 1.0's (347.9 ps) and 7.9 ps later than release
-1.2's (360.9 ps), so the top's tree for the grade is balanced to the grade's own arrivals or views,
-not to 1.1's or 1.2's.
+Sign-off's ``clk_smp`` skew is 40.1 ps, and the worst clock slew at TT 24.3 ps. The mean arrival
+of ``clk_smp`` at SS is 2.4 ps later than release 1.0's (347.9 ps) and 18.5 ps earlier than
+release 1.2.1's (368.8 ps), so the top's tree for the grade is balanced to the grade's own arrivals
+or views, not to those of an earlier release.
 
 Port slacks of the grade, from the same run in the functional mode (``scripts/port_slacks.py`` on
-sign-off's timing tables). A table row gives an endpoint's worst path; no endpoint's worst hold
-path at FF starts at ``rx_tvalid``, so the script lists no hold figure for it.
+sign-off's timing tables). A table row gives an endpoint's worst path.
 
 =====================  ========  ==========  ===============  ================
 ports                  clock     outside     setup slack, SS  hold slack, FF
                                  delay
 =====================  ========  ==========  ===============  ================
-``rx_tdata``           clk_smp   364 ps      128.6 ps         36.0 ps
-``rx_tvalid``          clk_smp   364 ps      123.2 ps         not listed
-``rx_tready``          clk_smp   364 ps      210.5 ps         115.4 ps
-``tx_tdata``           clk_smp   455 ps      41.1 ps          52.7 ps
-``tx_tvalid``          clk_smp   455 ps      51.7 ps          54.7 ps
-``tx_tready``          clk_smp   455 ps      121.4 ps         115.9 ps
-``out_tdata``          clk_smp   409 ps      98.2 ps          76.2 ps
-``out_tvalid``         clk_smp   409 ps      148.9 ps         89.6 ps
-``out_tready``         clk_smp   409 ps      31.4 ps          28.0 ps
-``pass_in``            clk_smp   455 ps      35.8 ps          30.0 ps
-``pass_out``           clk_smp   455 ps      120.1 ps         74.6 ps
-``cfg_*`` inputs       clk_cfg   3,200 ps    4,094.9 ps       13.1 ps
-``cfg_*`` outputs      clk_cfg   3,200 ps    4,515.1 ps       61.1 ps
-``scan_in``            both      455 ps      45.4 ps          11.6 ps
-``scan_out``           both      455 ps      112.7 ps         49.0 ps
+``rx_tdata``           clk_smp   364 ps      164.1 ps         28.8 ps
+``rx_tvalid``          clk_smp   364 ps      172.3 ps         44.7 ps
+``rx_tready``          clk_smp   364 ps      131.3 ps         121.8 ps
+``tx_tdata``           clk_smp   455 ps      111.1 ps         28.2 ps
+``tx_tvalid``          clk_smp   455 ps      68.1 ps          47.5 ps
+``tx_tready``          clk_smp   455 ps      79.4 ps          107.5 ps
+``out_tdata``          clk_smp   409 ps      56.5 ps          80.5 ps
+``out_tvalid``         clk_smp   409 ps      79.6 ps          93.9 ps
+``out_tready``         clk_smp   409 ps      6.8 ps           32.3 ps
+``pass_in``            clk_smp   455 ps      60.7 ps          29.5 ps
+``pass_out``           clk_smp   455 ps      111.8 ps         75.3 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    4,116.1 ps       22.3 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,203.0 ps       64.3 ps
+``scan_in``            both      455 ps      91.1 ps          25.7 ps
+``scan_out``           both      455 ps      85.9 ps          48.3 ps
 =====================  ========  ==========  ===============  ================
 
 Each ``clk_smp`` port leg has 39 ps less of the period than in release 1.1. The worst setup slack
-at SS is +17.8 ps, from the Farrow output into the rotator, and the worst hold slack at FF +10.6 ps;
-the estimated power is 106.4 mW with 0.78% of static drop; 86,019 placed cells, 0 SLVT.
+at SS is +6.8 ps, from ``out_tready`` into the error unit's output fill count, within the released
+409 ps budget, and the worst hold slack at FF +12.4 ps; the estimated power is 103.2 mW with
+0.73% of static drop; 82,679 placed cells, 0 SLVT.
 
-Release 1.2's hand-off (release run ``r17_release``, commit 6fb43d0) had a LEF byte for byte
-release 1.1's, and its view check failed on one arc, ``out_tready`` hold at SS, where the view
-asked 11.03 ps more than the block (pessimistic for the top). Release 1.2.1's hand-off was built
-on its release run ``r19_release`` (commit d9b1705, a clean clone, ``make grade-1150-handoff``): its
-manifest names that run and commit, a clean tree and the grade's ECO-stage database, and its LEF
-is byte for byte release 1.1's. Its view check passed at SS and FF, all 4,488 arcs within 5 ps; the
-largest difference is 1.78 ps (``scan_in`` setup at FF, pessimistic), and ``out_tready`` hold at SS
-now differs by 0.29 ps. The clock figures and port slacks above, from ``r18_grade_record``, are
-those of the same layout, which the release run rebuilt with the same sign-off figures.
+Release 1.2.2's hand-off was built on its release run ``r25_release`` (commit c168635, a clean
+clone, ``make grade-1150-handoff``): its manifest, kept in ``runs/r25_release``, names that run and
+commit, a clean tree and the grade's ECO-stage database, and its LEF is byte for byte release
+1.1's. Its view check passed at SS and FF, all 4,488 arcs within 5 ps; the largest difference is
+4.51 ps (``out_tready`` setup at SS, pessimistic), on the grade's tightest port path. Releases 1.2
+and 1.2.1 had their own hand-offs, on their own layouts (their release notes).
 
-Release 1.3: the derivative on the near-square slot
----------------------------------------------------
+Releases 1.3 and 1.3.1: the derivative on the near-square slot
+---------------------------------------------------------------
 
 Release 1.3 is release 1.1's function in the slot of the second modem chip, beside its front end
 (Silverweed-SIC specification, section Release 1.3). The die is 235.44 x 237.60 um. Ports, clocks,
-port budgets, constraints and function are release 1.1's, and ``make square-handoff`` writes the
-hand-off set under ``build/square/handoff`` in the form of the earlier releases, with the
-derivative's own layout scripts in its flow library. The figures below come from the whole run
-``r21_square_record`` unless a run is named.
+port budgets and constraints are release 1.1's, and ``make square-handoff`` writes the hand-off
+set under ``build/square/handoff`` in the form of the earlier releases, with the derivative's own
+layout scripts in its flow library.
+
+Release 1.3.1 is the derivative with release 1.4's reset fix (specification, section Releases
+1.2.2 and 1.3.1): its function is release 1.4's, on release 1.3's die, pins, pin order, supply
+pins, floorplan and spare grid. Around a reset its ports behave as release 1.4's (section Release
+1.4 below, and the interface specification's section Resets): a reset pin must be low across at
+least one rising edge of its clock, and inside the block every reset then lasts at least four
+cycles of it; after a ``clk_smp`` pin low at one edge a beat offered in the first cycle after the
+rise is taken and comes out, with both ready signals 0 up to the sixth edge after the first low
+one; a register request presented after a ``clk_cfg`` pulse, or held across its rise, is
+acknowledged only once the reset has passed, with ``cfg_ack`` and ``cfg_rdata`` 0 until then. The
+layout is new, so its clock arrivals and port slacks differ from release 1.3's. The figures below
+are release 1.3.1's, from the whole run ``r24_fix_grade_square`` unless a run is named.
 
 Pins
 ~~~~
@@ -461,51 +480,52 @@ east     ``scan_out[15:0]``                                          M4     0.19
 =======  ==========================================================  =====  =======  ====================
 
 The supply pins are the M9 straps, 21 for VDD and 22 for VSS, 1.6 um wide at a pitch of 10.8 um,
-as in release 1.0. Sign-off measured 0.58% of static drop with ideal supplies at them.
+as in release 1.0. Sign-off measured 0.63% of static drop with ideal supplies at them.
 
 Clocks and port slacks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both clocks enter on the east edge, so the ``clk_smp`` tree's mean arrival at SS is 15.4 ps later
-than release 1.0's (347.9 ps). The top balances to the derivative's own arrivals or views.
+Both clocks enter on the east edge. The ``clk_smp`` tree's mean arrival at SS is 3.2 ps earlier
+than release 1.0's (347.9 ps) and 18.6 ps earlier than release 1.3's (363.3 ps); the top balances
+to the derivative's own arrivals or views.
 
 =========================================  ========  ========  ========  ========  ========  ========
-figure (run ``r21_square_record``)         ``clk_smp``                   ``clk_cfg``
+figure (run ``r24_fix_grade_square``)      ``clk_smp``                   ``clk_cfg``
 -----------------------------------------  ----------------------------  ----------------------------
 corner                                     SS        TT        FF        SS        TT        FF
 =========================================  ========  ========  ========  ========  ========  ========
-mean arrival                               363.3 ps  259.8 ps  200.8 ps  255.3 ps  184.3 ps  143.3 ps
-port registers                             681       681       681       123       123       123
-port registers, farthest from the mean     9.7 ps    8.6 ps    7.8 ps    3.6 ps    4.9 ps    5.1 ps
+mean arrival                               344.7 ps  247.5 ps  192.2 ps  282.6 ps  202.3 ps  156.8 ps
+port registers                             687       687       687       127       127       127
+port registers, farthest from the mean     9.2 ps    8.8 ps    8.3 ps    7.4 ps    6.0 ps    8.0 ps
 =========================================  ========  ========  ========  ========  ========  ========
 
-Sign-off's clock skew is 23.9 ps, with the 146 spare flops among the sinks, and the worst clock
-slew at TT 25.8 ps. Port slacks in the functional mode, from the same run (``scripts/port_slacks.py``
+Sign-off's clock skew is 22.5 ps, with the 146 spare flops among the sinks, and the worst clock
+slew at TT 25.5 ps. Port slacks in the functional mode, from the same run (``scripts/port_slacks.py``
 on sign-off's timing tables):
 
 =====================  ========  ==========  ===============  ================
 ports                  clock     outside     setup slack, SS  hold slack, FF
                                  delay
 =====================  ========  ==========  ===============  ================
-``rx_tdata``           clk_smp   364 ps      277.1 ps         20.0 ps
-``rx_tvalid``          clk_smp   364 ps      223.7 ps         46.7 ps
-``rx_tready``          clk_smp   364 ps      236.2 ps         115.5 ps
-``tx_tdata``           clk_smp   455 ps      153.0 ps         30.0 ps
-``tx_tvalid``          clk_smp   455 ps      162.6 ps         35.8 ps
-``tx_tready``          clk_smp   455 ps      196.0 ps         95.3 ps
-``out_tdata``          clk_smp   409 ps      100.3 ps         81.4 ps
-``out_tvalid``         clk_smp   409 ps      165.6 ps         88.4 ps
-``out_tready``         clk_smp   409 ps      30.4 ps          41.5 ps
-``pass_in``            clk_smp   455 ps      129.2 ps         26.2 ps
-``pass_out``           clk_smp   455 ps      206.1 ps         57.0 ps
-``cfg_*`` inputs       clk_cfg   3,200 ps    3,979.8 ps       23.2 ps
-``cfg_*`` outputs      clk_cfg   3,200 ps    4,450.4 ps       82.5 ps
-``scan_in``            both      455 ps      95.7 ps          23.4 ps
-``scan_out``           both      455 ps      141.8 ps         55.4 ps
+``rx_tdata``           clk_smp   364 ps      265.1 ps         22.6 ps
+``rx_tvalid``          clk_smp   364 ps      229.1 ps         38.3 ps
+``rx_tready``          clk_smp   364 ps      208.6 ps         107.5 ps
+``tx_tdata``           clk_smp   455 ps      163.6 ps         28.3 ps
+``tx_tvalid``          clk_smp   455 ps      151.4 ps         39.5 ps
+``tx_tready``          clk_smp   455 ps      100.4 ps         114.2 ps
+``out_tdata``          clk_smp   409 ps      84.3 ps          89.6 ps
+``out_tvalid``         clk_smp   409 ps      95.0 ps          130.1 ps
+``out_tready``         clk_smp   409 ps      39.7 ps          35.8 ps
+``pass_in``            clk_smp   455 ps      132.8 ps         24.6 ps
+``pass_out``           clk_smp   455 ps      199.2 ps         60.3 ps
+``cfg_*`` inputs       clk_cfg   3,200 ps    3,838.0 ps       21.0 ps
+``cfg_*`` outputs      clk_cfg   3,200 ps    4,136.6 ps       57.1 ps
+``scan_in``            both      455 ps      104.2 ps         28.3 ps
+``scan_out``           both      455 ps      115.7 ps         61.4 ps
 =====================  ========  ==========  ===============  ================
 
-The worst setup slack at SS is +22.6 ps, inside the FIR, and the worst hold slack at FF +10.1 ps;
-the estimated power is 101.6 mW.
+The worst setup slack at SS is +21.5 ps, inside the FIR, and the worst hold slack at FF +13.1 ps;
+the estimated power is 100.4 mW.
 
 Spare cells
 ~~~~~~~~~~~
@@ -524,11 +544,11 @@ and the spare check and the route proof then no longer pass over that cell.
 Not checked
 ~~~~~~~~~~~
 
-The derivative's hand-off was built on its release run ``r22_release`` (commit 4e700b5, a clean
-clone, ``make square-handoff``); its manifest is kept in ``runs/r22_release``. Its view check passed:
-the LEF matched the layout and 4,488 arcs lay within 5 ps, the largest difference 4.47 ps
-(``out_tready`` hold at SS, pessimistic). The release run rebuilt the layout of
-``r21_square_record`` byte for byte, so the figures above are also the release's.
+Release 1.3.1's hand-off was built on its release run ``r25_release`` (commit c168635, a clean
+clone, ``make square-handoff``); its manifest is kept in ``runs/r25_release``. Its LEF is byte for
+byte release 1.3's, and its view check passed: 4,488 arcs within 5 ps, the largest difference
+4.78 ps (``out_tready`` setup at SS, pessimistic). Release 1.3's hand-off, on its own layout, is
+described in its release notes.
 
 Release 1.4: short resets
 -------------------------

@@ -13,10 +13,13 @@ states in its section Resets.
 The placed layout of release 1.4 (``make reset-fix-place``, scaled to 900 pixels with 64 colours),
 on release 1.1's floorplan.
 
-Release 1.4 is signed off by its first whole sign-off run ``r23_reset_fix`` (commit ae1afb3,
-``--record``), which ended in ``SIGNOFF PASS``. No release run of 1.4 has been made: ``make
-signoff``, which now signs off release 1.4 and shows releases 1.0 to 1.3 unchanged, has not run as
-a whole.
+Release 1.4 is released by the release run ``r25_release``: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit c168635 beside the lock, with no build folder,
+in which release 1.4 ended in ``SIGNOFF PASS`` under the release bars (31 checks, 4 of 4 planted
+faults, every recorded figure within its record) on a layout that is byte for byte the one of its
+first whole run ``r23_reset_fix`` (commit ae1afb3, ``--record``), with the final bench patch. The
+same run signed off releases 1.2.2 and 1.3.1, which carry the fix to the grade and the derivative.
+The figures below are those of both runs.
 
 The change
 ----------
@@ -38,8 +41,8 @@ The change
 - The layout is new, from release 1.4's own synthesis at 909 ps with the released stages and the
   grade's clock stage, on release 1.1's outline, pins and floorplan. A route repair stage after the
   ECO stage routes again the nets of the two shorts that the router left.
-- ``make signoff`` signs off release 1.4 and shows release 1.3 unchanged with the earlier ones, and
-  CI runs release 1.4's function checks, layout, route check and proofs.
+- ``make signoff`` signs off release 1.4 with releases 1.2.2 and 1.3.1 and shows releases 1.0 and
+  1.1 unchanged, and CI runs release 1.4's function checks, layout, route check and proofs.
 
 Figures
 -------
@@ -81,10 +84,7 @@ check fails on 8 arcs of the stream ports by 5.05 to 6.27 ps, beyond the check's
 output at SS. The two ``rx_tvalid`` hold arcs are optimistic for the top. The views are handed off
 with that difference stated.
 
-- The release run of 1.4 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout).
 - DRC on the whole die. The deck ran on its default windows.
 - LVS with device extraction, which the kit's missing deck rules out, and any check inside the
   SRAM macros, which have no layout in the kit.
 - Timing of the macros at corners other than typical, and gate-level simulation with timing.
-- Releases 1.2.1 and 1.3 keep the reset behaviour of release 1.1. The fix has not been laid out on
-  the grade or on the derivative.

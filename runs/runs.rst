@@ -305,6 +305,66 @@ touches a macro is timed with the macro's typical-only views, so those figures a
      - 2 router violations after the ECO stage, 0 after the repair; deck passed
      - 12,215 um² of cells, 64.8%
      - 81,415
+   * - r24_fix_grade_square (1.2.2)
+     - c0f9982, layout by the same commit at 7 threads
+     - 13
+     - the grade with release 1.4's reset fix laid out anew at 870 ps, and its first whole sign-off
+       run with --record: SIGNOFF PASS (30 checks, faults 9 of 9), record written
+     - +6.8 ps at 870 ps
+     - 0
+     - +12.4 ps
+     - not reported
+     - 0 router violations; deck passed
+     - 12,246 um² of cells, 64.8%
+     - 82,679
+   * - r24_fix_grade_square (1.3.1)
+     - c0f9982, layout by the same commit at 8 threads
+     - 13
+     - the derivative with release 1.4's reset fix laid out anew on its slot, and its first whole
+       sign-off run with --record: SIGNOFF PASS (30 checks, faults 10 of 10), record written
+     - +21.5 ps
+     - 0
+     - +13.1 ps
+     - not reported
+     - 0 router violations; deck passed
+     - 12,217 um² of cells (129 um² of spares), 64.8%
+     - 82,266 (1,022 spares)
+   * - r25_release (1.4)
+     - c168635, clean clone beside the lock, built from an empty folder
+     - 13
+     - make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS under the release bars (31 checks,
+       faults 4 of 4, 19 of 19 figures within the record), layout byte for byte its record's
+     - +28.3 ps
+     - 0
+     - +12.8 ps
+     - not reported
+     - 0 router violations after the repair; deck passed
+     - 12,215 um² of cells, 64.8%
+     - 81,415
+   * - r25_release (1.2.2)
+     - c168635, clean clone beside the lock, built from an empty folder
+     - 13
+     - make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS under the release bars (31 checks,
+       faults 9 of 9, 19 of 19 figures within the record), layout byte for byte its record's
+     - +6.8 ps at 870 ps
+     - 0
+     - +12.4 ps
+     - not reported
+     - 0 router violations; deck passed
+     - 12,246 um² of cells, 64.8%
+     - 82,679
+   * - r25_release (1.3.1)
+     - c168635, clean clone beside the lock, built from an empty folder
+     - 13
+     - make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS under the release bars (31 checks,
+       faults 10 of 10, 19 of 19 figures within the record), layout byte for byte its record's
+     - +21.5 ps
+     - 0
+     - +13.1 ps
+     - not reported
+     - 0 router violations; deck passed
+     - 12,217 um² of cells (129 um² of spares), 64.8%
+     - 82,266 (1,022 spares)
 
 The records are:
 
@@ -356,6 +416,13 @@ The records are:
   its memory, length and exit status, and the derivative's hand-off built on it.
 - r23_reset_fix, release 1.4's new layout with the route repair stage that cleared its two shorts,
   and its first whole sign-off runs, of which the second passed and wrote its record.
+- r24_fix_grade_square, releases 1.2.2 and 1.3.1: the grade and the derivative with release 1.4's
+  reset fix, laid out anew, their first whole sign-off runs, which wrote their records, and the
+  fix's bench runs failing on the copies of releases 1.2.1 and 1.3.
+- r25_release, the release run of releases 1.4, 1.2.2 and 1.3.1: the three signed off under the
+  release bars one after another in one make signoff on a clean clone beside the lock, releases 1.0
+  and 1.1 shown unchanged, with its memory, length and exit status, and the hand-off sets of 1.2.2
+  and 1.3.1 built on it.
 
 Area is sign-off's cell area without the 22,471.7 um² of macros, and utilisation is sign-off's
 figure over the core, macros included. Placed cells are sign-off's ``placed_cells``.
