@@ -32,11 +32,11 @@ all: place
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
-# change, so stages rerun on content, not on dates.
+# change, so stages rerun on content, not on dates. The new hashes go to a file
+# of the shell's own, since CI's jobs test the same stamps at the same time.
 $(FLOW)/stamps/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 define timed
 	@mkdir -p $(FLOW)/logs
@@ -396,18 +396,18 @@ ci-layout: $(FLOW)/7_place.def
 
 # The grade's synthesis and layout, its route check and its two proofs.
 ci-grade:
-	$(MAKE) THREADS=$(CI_GRADE_THREADS) grade-1150-ci
+	$(MAKE) -o $(KIT)/kit.mk THREADS=$(CI_GRADE_THREADS) grade-1150-ci
 
 # The derivative's layout, early run and checks. Its function checks and RTL
 # proof are release 1.4's, whose design file and netlist it takes; the fix's
 # copy and synthesis, built before the jobs, are not remade here, since the
 # fix's job reads them at the same time.
 ci-square:
-	$(MAKE) -o $(FIX)/synth/sic.v -o $(FIX)/design.json SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
+	$(MAKE) -o $(KIT)/kit.mk -o $(FIX)/synth/sic.v -o $(FIX)/design.json SQUARE_CI_THREADS=$(CI_SQUARE_THREADS) square-ci
 
 # The fix's synthesis and layout, its route check and its two proofs.
 ci-reset-fix:
-	$(MAKE) THREADS=$(CI_FIX_THREADS) reset-fix-ci
+	$(MAKE) -o $(KIT)/kit.mk THREADS=$(CI_FIX_THREADS) reset-fix-ci
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)

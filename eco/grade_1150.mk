@@ -26,8 +26,7 @@ GRADE_BENCH_PATCHES := eco/reset_fix_tb.patch
 ifneq ($(FLOW),$(GRADE))
 $(GRADE)/stamps/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # THE GRADE'S COPY
 # Every source of the design file with the patches applied, the bench with its

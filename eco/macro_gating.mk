@@ -13,8 +13,7 @@ ECO_CONFIG := signoff/sic_macro_gating.toml
 
 $(ECO)/stamps/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 define eco_timed
 	@mkdir -p $(ECO)/logs

@@ -17,8 +17,6 @@ FIX_BENCH_PATCHES := eco/reset_fix_tb.patch
 	reset-fix-signoff reset-fix-route-check reset-fix-ci reset-fix-handoff reset-fix-view-check
 
 ifneq ($(FLOW),$(FIX))
-# The stamp's new sum goes to a file of the shell's own, since the derivative's
-# checks and this build's can test the stamp at the same time.
 $(FIX)/stamps/%: FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; sha256sum $(STAMP_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
